@@ -60,3 +60,8 @@ output_ns = [0.0, 8.0]
 [[goal]]
 figure = "bench_cycles_per_pixel"
 max = 16
+
+# outline fixed at RTL freeze: die 1,781.28 x 1,115.10 um, 1.6:1, 53% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 1986306
