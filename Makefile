@@ -199,9 +199,16 @@ OWN_DIR := build/own_checks
 OWN_CHECKS := loop-slack scan-flush xcheck utilization top-metal clock-tree
 OWN_TIMEOUT ?= 3600
 FINAL_NETLIST := $(FLOW_RESULTS:$(CURDIR)/%=%)/6_final.v
-FINAL_SPEF := $(FLOW_RESULTS:$(CURDIR)/%=%)/6_final.spef
+OWN_THREADS ?= 8
 OWN_PENDING ?= signoff/pending
 LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+# The timing checks read the parasitics that the command extracted from the same layout in the same run, one
+# file a corner, so the command has to run first. Its report must list the DEF, or they belong to another layout.
+SIGNOFF_OUT := build/signoff/$(TOP)
+SIGNOFF_REPORT ?= $(SIGNOFF_OUT)/report.json
+SIGNOFF_SLOW_SPEF ?= $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
+SIGNOFF_FAST_SPEF ?= $(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef
 
 .PHONY: signoff own-checks $(addprefix own-,$(OWN_CHECKS))
 signoff: final
@@ -236,10 +243,11 @@ own-checks:
 		echo "own checks: OPEN, listed in $(OWN_PENDING):$$open"; else echo "own checks: PASS"; fi; \
 	exit $$status
 
-# loop slack with the extracted parasitics and the built tree
+# loop slack at the slow corner with the built tree
 own-loop-slack:
 	python3 scripts/loop_slack.py --openroad $(OPENROAD) --lef $(FLOW_LEFS) --lib $(SLOW_LIBERTY) \
-		--def $(FINAL_DIR)/$(TOP).def --spef $(FINAL_SPEF) --propagated --sdc $(FLOW_SDC) --work $(OWN_DIR)/loop_slack
+		--def $(FINAL_DIR)/$(TOP).def --spef $(SIGNOFF_SLOW_SPEF) --signoff-report $(SIGNOFF_REPORT) --propagated \
+		--sdc $(FLOW_SDC) --threads $(OWN_THREADS) --work $(OWN_DIR)/loop_slack
 
 own-scan-flush:
 	$(MAKE) --no-print-directory scan-flush NETLIST=$(FINAL_NETLIST) SCAN_REPORT=$(FLOW_REPORTS)/scan_chains.rpt
@@ -253,8 +261,8 @@ own-utilization:
 own-top-metal:
 	$(LAYOUT_PYTHON) scripts/check_top_metal.py --gds $(FINAL_DIR)/$(TOP).gds --top $(TOP)
 
-# the flow's parasitics, from the kit's nominal extraction rules, serve both corners
 own-clock-tree:
 	python3 scripts/clock_tree.py --openroad $(OPENROAD) --lef $(FLOW_LEFS) --slow-lib $(SLOW_LIBERTY) \
-		--fast-lib $(FAST_LIBERTY) --def $(FINAL_DIR)/$(TOP).def --sdc $(FLOW_SDC) --slow-spef $(FINAL_SPEF) \
-		--fast-spef $(FINAL_SPEF) --work $(OWN_DIR)/clock_tree
+		--fast-lib $(FAST_LIBERTY) --def $(FINAL_DIR)/$(TOP).def --sdc $(FLOW_SDC) --slow-spef $(SIGNOFF_SLOW_SPEF) \
+		--fast-spef $(SIGNOFF_FAST_SPEF) --signoff-report $(SIGNOFF_REPORT) --threads $(OWN_THREADS) \
+		--work $(OWN_DIR)/clock_tree

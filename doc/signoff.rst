@@ -14,7 +14,7 @@ for an own check under the check's name alone. A row under which nothing fails i
      - Input
      - Passes when
    * - ``loop-slack``
-     - final DEF, extracted parasitics, slow corner, propagated clocks
+     - final DEF, the sign-off command's parasitics of the slow corner, propagated clocks
      - every accumulator feedback loop has non-negative setup slack
    * - ``scan-flush``
      - routed netlist
@@ -29,8 +29,25 @@ for an own check under the check's name alone. A row under which nothing fails i
      - final GDS
      - no shape on TopMetal2
    * - ``clock-tree``
-     - final DEF, extracted parasitics, slow and fast corners
+     - final DEF, the sign-off command's parasitics of the slow and fast corners
      - skew at most 0.22 ns and insertion at most 2.2 ns for ``clk`` and ``pclk``
+
+The two timing checks read the parasitics that the sign-off command extracted from the final layout in the same
+run, one SPEF a corner in ``build/signoff/depth_engine/parasitics/``. The command extracts with the kit's nominal
+rules and takes the wire capacitance 1.12 times as high at the slow corner and 0.88 times at the fast one, so each
+check sees the wires that sign-off times at that corner. The command therefore runs first. A check
+fails when its SPEF is missing, when the command's report does not list the final DEF among its inputs (parasitics
+of another layout), or when a driver with a load has no parasitics. The 18 input bits that the logic ignores
+(``apb_paddr[1:0]`` and the upper four bits of each sample lane) have no load and no extracted wire, and are only
+counted.
+
+The slow and fast SPEF of the hand-off views are not used, because they do not equal sign-off's. They are extracted
+by the router and scaled by the same factors, but on the final layout of run 8 their wire capacitance is 374.1 pF at
+the slow corner against the command's 361.0 pF in run 10, and about 7% higher on the median net. Single nets range
+from 0.3 to 3.2 times the command's figure, while the resistance agrees within 1% on the median net. The flow's own
+SPEF is not used either. It has the nominal capacitance of the views and a sixth of the command's resistance on the
+median net, since its via resistances are those of the flow's wire estimates. The run record "Parasitics of the own
+timing checks" gives the comparison and both checks' figures with each input.
 
 A register's clock arrival is taken midway between its early and late arrival, derates included. Insertion is the
 mean arrival over the register clock pins of a clock, and skew is the latest arrival less the earliest. Memories are
@@ -46,3 +63,5 @@ layer map and fails on any shape of any datatype. With no TopMetal2 line in the 
 
 Each own check was seen to fail on a bad input: a GDS with one TopMetal2 box, a leaf clock net with 400 times its
 resistance, a cut scan chain, a flop without reset, an outline that gives 43.78%, and a 5.5 ns clock for the loops.
+Both timing checks also fail on a missing SPEF, on a SPEF without one loaded net, and on a sign-off report of
+another layout.

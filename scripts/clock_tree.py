@@ -4,6 +4,8 @@ import statistics
 import subprocess
 import sys
 
+from signoff_report import layout_problems
+
 # The timing plan charges a path between two registers the 0.22 ns setup uncertainty of the specification and
 # nothing more for their clocks, so the spread of the register arrivals is held to that figure. Under the 5%
 # on-chip variation a late launch and an early capture clock differ by up to a tenth of the insertion delay that
@@ -11,6 +13,7 @@ import sys
 MAX_SKEW_NS = 0.22
 MAX_INSERTION_NS = 2.2
 CLOCKS = ["clk", "pclk"]
+ANNOTATION = os.path.join(os.path.dirname(os.path.abspath(__file__)), "parasitic_annotation.tcl")
 
 SESSION = r"""
 foreach lef {@LEFS@} { read_lef $lef }
@@ -20,15 +23,9 @@ read_sdc @SDC@
 read_spef @SPEF@
 set_propagated_clock [all_clocks]
 
-# every driver must have its parasitics, or the arrivals rest on a guess
-with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
-foreach line [split $annotation "\n"] {
-  if { [regexp {^Found (\d+) (unannotated|partially unannotated) drivers} $line -> count kind] } {
-    puts "clock: annotation $kind $count"
-  } elseif { [regexp {^ (\S.*)$} $line -> driver] } {
-    puts "clock: unannotated $driver"
-  }
-}
+# every loaded driver must have its parasitics, or the arrivals rest on a guess
+source @ANNOTATION@
+report_annotation clock
 
 set macros [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
@@ -84,13 +81,15 @@ def session(args, corner, libs, spef, work):
     for key, value in (("@LEFS@", " ".join(os.path.abspath(lef) for lef in args.lef)),
                        ("@LIBS@", " ".join(os.path.abspath(lib) for lib in libs)),
                        ("@DEF@", os.path.abspath(args.def_file)), ("@SDC@", os.path.abspath(args.sdc)),
-                       ("@SPEF@", os.path.abspath(spef)), ("@CLOCKS@", " ".join(args.clock))):
+                       ("@SPEF@", os.path.abspath(spef)), ("@CLOCKS@", " ".join(args.clock)),
+                       ("@ANNOTATION@", ANNOTATION)):
         script = script.replace(key, value)
     tcl = os.path.join(work, f"clock_tree_{corner}.tcl")
     with open(tcl, "w") as f:
         f.write(script)
     log = open(os.path.join(work, f"clock_tree_{corner}.log"), "w")
-    command = [args.openroad, "-no_init", "-no_splash", "-exit", "-threads", "4", tcl]
+    threads = max(1, args.threads // 2)
+    command = [args.openroad, "-no_init", "-no_splash", "-exit", "-threads", str(threads), tcl]
     return subprocess.Popen(command, stdout=log, stderr=subprocess.STDOUT, text=True), log.name
 
 
@@ -104,6 +103,7 @@ def judge(corner, log, clocks, problems):
     registers = {clock: {} for clock in clocks}
     macros = {clock: {} for clock in clocks}
     unannotated = []
+    unloaded = None
     annotation = set()
     for line in lines:
         fields = line.split()
@@ -115,6 +115,8 @@ def judge(corner, log, clocks, problems):
                 problems.append(f"{corner}: {fields[-1]} {' '.join(fields[2:-1])} drivers in the parasitics")
         elif fields[1] == "unannotated":
             unannotated.append(fields[2])
+        elif fields[1] == "unloaded":
+            unloaded = int(fields[2])
         elif fields[1] == "missing":
             problems.append(f"{corner}: the constraints define no clock {fields[2]}")
         elif fields[1] in ("register", "macro", "source") and len(fields) in (5, 6):
@@ -133,6 +135,10 @@ def judge(corner, log, clocks, problems):
         problems.append(f"{corner}: the parasitic annotation report was not read, see {log}")
     for driver in unannotated[:5]:
         problems.append(f"{corner}: no complete parasitics on {driver}")
+    if unloaded is None:
+        problems.append(f"{corner}: the count of drivers without loads was not read, see {log}")
+    elif unloaded:
+        print(f"clock_tree: {corner}: {unloaded} drivers without loads have no parasitics, and are left out")
     seen = {}
     for clock in clocks:
         if not registers[clock]:
@@ -154,9 +160,11 @@ def main():
     parser.add_argument("--sdc", required=True, help="the functional constraints")
     parser.add_argument("--slow-spef", required=True)
     parser.add_argument("--fast-spef", required=True)
+    parser.add_argument("--signoff-report", default="", help="report of the sign-off run that wrote the parasitics")
     parser.add_argument("--clock", nargs="+", default=CLOCKS)
     parser.add_argument("--max-skew", type=float, default=MAX_SKEW_NS)
     parser.add_argument("--max-insertion", type=float, default=MAX_INSERTION_NS)
+    parser.add_argument("--threads", type=int, default=8, help="for both corners, which run side by side")
     parser.add_argument("--work", required=True)
     args = parser.parse_args()
 
@@ -165,6 +173,8 @@ def main():
     for path in inputs:
         if not os.path.isfile(path):
             problems.append(f"missing file {path}")
+    if args.signoff_report and not problems:
+        problems += layout_problems(args.signoff_report, args.def_file)
     if problems:
         for problem in problems:
             print(f"clock_tree: {problem}")
@@ -209,7 +219,8 @@ def main():
         print(f"clock_tree: {problem}")
     verdict = "FAIL" if problems else "PASS"
     print(f"clock_tree: {verdict}, skew at most {args.max_skew:g} ns and insertion at most "
-          f"{args.max_insertion:g} ns for {' '.join(args.clock)} at the slow and fast corners, in {args.def_file}")
+          f"{args.max_insertion:g} ns for {' '.join(args.clock)} at the slow and fast corners, in {args.def_file} "
+          f"with {args.slow_spef} and {args.fast_spef}")
     sys.exit(1 if problems else 0)
 
 

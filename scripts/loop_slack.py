@@ -4,6 +4,9 @@ import re
 import subprocess
 import sys
 
+from signoff_report import layout_problems
+
+ANNOTATION = os.path.join(os.path.dirname(os.path.abspath(__file__)), "parasitic_annotation.tcl")
 SCOPE = "u_accum"
 # nine sums for each of the two frequencies
 LOOPS = [f"u_f{frequency}_sum{index}.sum" for frequency in (0, 1) for index in range(9)]
@@ -15,6 +18,10 @@ read_def @DEF@
 read_sdc @SDC@
 if { "@SPEF@" != "" } {
   read_spef @SPEF@
+
+  # every loaded driver must have its parasitics, or the loop delays rest on pin loads alone
+  source @ANNOTATION@
+  report_annotation loop
 } else {
   source @SETRC@
   estimate_parasitics -placement
@@ -70,12 +77,28 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--sdc", required=True)
     parser.add_argument("--spef", default="", help="extracted parasitics; without them, placement estimates")
+    parser.add_argument("--signoff-report", default="", help="report of the sign-off run that wrote --spef")
     parser.add_argument("--setrc", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                         "platforms/ihp-sg13g2/setRC.tcl"))
     parser.add_argument("--propagated", action="store_true", help="clocks are built: use their arrivals")
     parser.add_argument("--loop", nargs="+", default=LOOPS, help=f"register names under {SCOPE} that must loop")
+    parser.add_argument("--threads", type=int, default=8)
     parser.add_argument("--work", required=True)
     args = parser.parse_args()
+
+    # inputs
+    problems = []
+    inputs = [args.def_file, args.sdc, *args.lef, *args.lib] + ([args.spef] if args.spef else [args.setrc])
+    for path in inputs:
+        if not os.path.isfile(path):
+            problems.append(f"missing file {path}")
+    if args.signoff_report and not problems:
+        problems += layout_problems(args.signoff_report, args.def_file)
+    if problems:
+        for problem in problems:
+            print(f"loop_slack: {problem}")
+        print("loop_slack: FAIL, the timing session cannot start")
+        sys.exit(1)
 
     os.makedirs(args.work, exist_ok=True)
     work = os.path.abspath(args.work)
@@ -83,12 +106,13 @@ def main():
     for key, value in (("@LEFS@", " ".join(args.lef)), ("@LIBS@", " ".join(args.lib)),
                        ("@DEF@", os.path.abspath(args.def_file)), ("@SDC@", os.path.abspath(args.sdc)),
                        ("@SPEF@", os.path.abspath(args.spef) if args.spef else ""), ("@SETRC@", args.setrc),
-                       ("@PROPAGATED@", "1" if args.propagated else "0"), ("@SCOPE@", SCOPE)):
+                       ("@PROPAGATED@", "1" if args.propagated else "0"), ("@SCOPE@", SCOPE),
+                       ("@ANNOTATION@", ANNOTATION)):
         script = script.replace(key, value)
     tcl = os.path.join(work, "loop_slack.tcl")
     with open(tcl, "w") as f:
         f.write(script)
-    run = subprocess.run([args.openroad, "-no_init", "-no_splash", "-exit", "-threads", "8", tcl],
+    run = subprocess.run([args.openroad, "-no_init", "-no_splash", "-exit", "-threads", str(args.threads), tcl],
                          capture_output=True, text=True)
     output = run.stdout + run.stderr
     with open(os.path.join(work, "loop_slack.log"), "w") as f:
@@ -98,12 +122,37 @@ def main():
         sys.exit(1)
 
     loops = {}
+    annotation = {}
+    unannotated = []
+    unloaded = None
     for line in output.splitlines():
+        a = re.match(r"loop: annotation (.+) (\d+)$", line)
+        if a:
+            annotation[a.group(1)] = int(a.group(2))
+            continue
+        if line.startswith("loop: unannotated "):
+            unannotated.append(line.split(None, 2)[2])
+            continue
+        if line.startswith("loop: unloaded "):
+            unloaded = int(line.split()[2])
+            continue
         m = re.match(r"loop: (\S+) (\d+) (\S+)(?: (\S+) (\S+))?$", line)
         if m and m.group(3) != "none":
             loops[m.group(1)] = (int(m.group(2)), float(m.group(3)), m.group(4), m.group(5))
 
     failed = False
+    if args.spef:
+        if set(annotation) != {"unannotated", "partially unannotated"} or unloaded is None:
+            print(f"loop_slack: the parasitic annotation report was not read, see {work}/loop_slack.log")
+            failed = True
+        for kind, count in sorted(annotation.items()):
+            if count:
+                print(f"loop_slack: {count} {kind} drivers with loads in {args.spef}")
+                failed = True
+        for driver in unannotated[:5]:
+            print(f"loop_slack: no complete parasitics on {driver}")
+        if unloaded:
+            print(f"loop_slack: {unloaded} drivers without loads have no parasitics, and are left out")
     print(f"{'loop':<26} {'registers':>9} {'slack ns':>9}  worst path")
     for name in sorted(loops, key=lambda n: loops[n][1]):
         count, slack, start, end = loops[name]
@@ -116,7 +165,9 @@ def main():
             failed = True
     verdict = "FAIL" if failed else "PASS"
     worst = min((v[1] for v in loops.values()), default=float("nan"))
-    print(f"loop_slack: {verdict}, {len(loops)} loops in {SCOPE}, worst {worst:.3f} ns, in {args.def_file}")
+    parasitics = args.spef or "placement estimates"
+    print(f"loop_slack: {verdict}, {len(loops)} loops in {SCOPE}, worst {worst:.3f} ns, in {args.def_file} "
+          f"with {parasitics}")
     sys.exit(1 if failed else 0)
 
 
