@@ -192,6 +192,13 @@ views: final
 	cp $(FLOW_RESULTS)/6_final.v $(FINAL_DIR)/$(TOP).v
 	ls -l $(FINAL_DIR)
 
+# feed points of the static drop analysis: the assumed chip grid's crossings with the final layout's supply straps
+FEEDS := signoff/$(TOP).feeds.toml
+
+.PHONY: feeds
+feeds:
+	python3 scripts/supply_feeds.py --def $(FINAL_DIR)/$(TOP).def --out $(FEEDS)
+
 # sign-off of the final layout: the sign-off command on every group in both modes, then the project's own checks
 # on the same layout, netlist and parasitics. Every own check runs even after a miss. A miss passes only while
 # its name stands as a row of signoff/pending, and the row has to go once the check passes.
@@ -213,6 +220,7 @@ SIGNOFF_FAST_SPEF ?= $(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef
 .PHONY: signoff own-checks $(addprefix own-,$(OWN_CHECKS))
 signoff: final
 	mkdir -p $(OWN_DIR)
+	python3 scripts/supply_feeds.py --def $(FINAL_DIR)/$(TOP).def --out $(FEEDS) --check
 	signoff run signoff/$(TOP).toml $(SIGNOFF_ARGS) 2>&1 | tee $(OWN_DIR)/signoff.log || true
 	$(MAKE) --no-print-directory own-checks 2>&1 | tee $(OWN_DIR)/own_checks.log || true
 	@command=$$(tail -1 $(OWN_DIR)/signoff.log | awk '$$1 == "SIGNOFF" { print $$2 }'); \

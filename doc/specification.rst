@@ -485,9 +485,20 @@ Power grid
 
 The grid is Metal1 followpins, TopMetal1 straps (2.2 um wide at a 50.4 um pitch) that are also the block's supply
 pins, and a Metal5 macro grid over each SRAM that crosses its ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins on Metal4.
-TopMetal2 belongs to the chip grid, so the block draws nothing on it. The Metal5 straps leave 71% of the Metal5
-tracks over each stack macro free for the raw frame bus, against 60% needed. The whole static drop budget of 3% per
-rail belongs to this block.
+The TopMetal1 straps run north to south over the whole core height, 35 for each net, each VSS strap 12.2 um west of
+its VDD strap. TopMetal2 belongs to the chip grid, so the block draws nothing on it. The Metal5 straps leave 71% of
+the Metal5 tracks over each stack macro free for the raw frame bus, against 60% needed.
+
+The block assumes a chip grid of TopMetal2 straps that run west to east, across the TopMetal1 straps, with VDD and
+VSS alternating every 50.4 um, so that each net has a strap every 100.8 um, twice the block's strap pitch. Two straps
+of width ``w`` in every 100.8 um cover 2w / 100.8 of the layer, so ``w`` of 12.6 um or more meets the kit's minimum
+TopMetal2 density of 25% (TM2.c) without fill. The straps are 15 um wide, which gives 29.8%. Being wider than 5 um
+and side by side over the whole block, they need 5 um between neighbours (TM2.bR), and they leave 35.4 um. Under 30
+um wide, they need no slits (Slt.c). In the block's coordinates the VDD straps are centred at y = 75.6 + 100.8k um
+and the VSS straps at y = 25.2 + 100.8k um (k = 0 to 10), so every TopMetal1 strap is crossed 11 times. These 385
+crossings of each net are the feed points of the static drop analysis. Since the drops of the block and the chip grid
+add, the limit of 3% per rail is shared between them. The integration notes (Power) give the block's measured share
+and the chip grid's allowance.
 
 Timing budgets
 ~~~~~~~~~~~~~~

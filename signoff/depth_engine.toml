@@ -1,4 +1,4 @@
-include = "signoff/depth_engine.limits.toml"
+include = ["signoff/depth_engine.limits.toml", "signoff/depth_engine.feeds.toml"]
 design = "design.json"
 
 [files]
@@ -36,6 +36,11 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 2.9]
 output_ns = [0.0, 2.9]
+
+# Density stays off. TM2.c (at least 25% TopMetal2) can only be met by the chip grid and the chip's fill, because
+# the block draws nothing on TopMetal2; the other density rules are run on their own (own check density).
+[decks]
+density = false
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
