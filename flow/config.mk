@@ -57,12 +57,14 @@ export SCAN_CHAINS_PCLK = 1
 # Liberty limits every net to a fanout of 8, clock nets too. The memories' clock pins are tapped after the
 # tree, about 0.8 ns ahead of the registers at the slow corner, and the port budgets are read again from the
 # built tree before timing repair, so the flow's own repair after the tree is skipped.
-export CTS_CLUSTER_SIZE = 8
+# Leaves aim at a slew of 0.18 ns at the slow corner (about 0.13 ns at the typical one, against sign-off's
+# 0.15 ns), which lets a buf_2 drive a full cluster of 8; the skew bound keeps the hold repair small.
+export CTS_ARGS = -sink_clustering_size 8 -max_slew 0.18 -max_skew 0.15
 export PRE_CTS_TCL = $(FLOW_DIR)/cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export CONSTRAINTS_SDC = $(SDC_FILE)
-export SRAM_CLOCK_ADVANCE = 0.8
+export SRAM_CLOCK_ADVANCE = 1.0
 export SRAM_CLOCK_BUFFER = sg13g2_buf_8
 export HOLD_SLACK_MARGIN = 0.1
 # the flow sees nominal wire capacitance, while sign-off extracts 12% more at the slow corner
@@ -70,6 +72,14 @@ export CAP_MARGIN = 15
 
 # routing
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_report.tcl
+
+# ECO on the routed database, with the sign-off corners' wire capacitance
+export PRE_FILLCELL_TCL = $(FLOW_DIR)/eco.tcl
+export ECO_RCX_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+export ECO_TECH_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+export ECO_SCALE_SLOW = 1.12
+export ECO_SCALE_FAST = 0.88
+export ECO_HOLD_MARGIN = 0.02
 
 # finishing; decap cells break the kit's Metal1 spacing rule, so the rows are filled with plain fill cells
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
@@ -85,4 +95,5 @@ $(flow_results)/3_3_place_gp.odb: $(FLOW_DIR)/global_place_write.tcl
 $(flow_results)/3_5_place_dp.odb: $(FLOW_DIR)/place_report.tcl
 $(flow_results)/4_1_cts.odb: $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/post_cts.tcl $(FLOW_DIR)/timing_report.tcl
 $(flow_results)/5_1_grt.odb: $(FLOW_DIR)/global_route_report.tcl $(FLOW_DIR)/timing_report.tcl
+$(flow_results)/5_3_fillcell.odb: $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/spef_scale.py
 $(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)/6_report.log: $(FLOW_DIR)/final_report.tcl

@@ -91,6 +91,18 @@ foreach inst [$block getInsts] {
   set pin_x [expr { ([$box xMin] + [$box xMax]) / 2 }]
   set pin_y [expr { ([$box yMin] + [$box yMax]) / 2 }]
 
+  # Two buffers make the tap: one at the driver of the tree net drives the long wire, and one just outside the
+  # halo at the pin's edge gives the memory a sharp clock edge, which keeps its hold time short. The tree net
+  # takes a single input pin.
+  set outline [$inst getBBox]
+  set clearance [expr { 22 * [$block getDbUnitsPerMicron] }]
+  set edges [list \
+    [list [expr { $pin_y - [$outline yMin] }] $pin_x [expr { [$outline yMin] - $clearance }]] \
+    [list [expr { [$outline yMax] - $pin_y }] $pin_x [expr { [$outline yMax] + $clearance }]] \
+    [list [expr { $pin_x - [$outline xMin] }] [expr { [$outline xMin] - $clearance }] $pin_y] \
+    [list [expr { [$outline xMax] - $pin_x }] [expr { [$outline xMax] + $clearance }] $pin_y]]
+  lassign [lindex [lsort -integer -index 0 $edges] 0] -> tap_x tap_y
+
   # the leaf net whose registers lie nearest the pin
   set nearest ""
   set distance ""
@@ -109,11 +121,18 @@ foreach inst [$block getInsts] {
   }
 
   set name [$inst getName]
-  set buffer [odb::dbInst_create $block $tap_master "${name}_clock_tap"]
+  set tap [odb::dbInst_create $block $tap_master "${name}_clock_tap"]
   set tap_net [odb::dbNet_create $block "${name}_clock"]
   $tap_net setSigType CLOCK
-  [$buffer findITerm X] connect $tap_net
+  [$tap findITerm X] connect $tap_net
   $clock_pin connect $tap_net
+  $tap setLocation $tap_x $tap_y
+  $tap setPlacementStatus PLACED
+  set buffer [odb::dbInst_create $block $tap_master "${name}_clock_trunk"]
+  set trunk_net [odb::dbNet_create $block "${name}_clock_trunk"]
+  $trunk_net setSigType CLOCK
+  [$buffer findITerm X] connect $trunk_net
+  [$tap findITerm A] connect $trunk_net
   set buffer_input [$buffer findITerm A]
   set sram_pin [get_pins "$name/A_CLK"]
 
@@ -154,7 +173,7 @@ foreach inst [$block getInsts] {
   set ahead [expr { $mean - [::slow_arrival $sram_pin] }]
   utl::info FLW 924 [format "clock tree: %s tapped at %s, %.3f ns ahead of the register mean (%.3f ns)" \
     $name [$best getName] $ahead $mean]
-  set_dont_touch [list [$buffer getName] [$tap_net getName]]
+  set_dont_touch [list [$buffer getName] [$tap getName] [$trunk_net getName] [$tap_net getName]]
   incr taps
 }
 utl::info FLW 925 "clock tree: $taps memory clock taps"
