@@ -199,6 +199,36 @@ FEEDS := signoff/$(TOP).feeds.toml
 feeds:
 	python3 scripts/supply_feeds.py --def $(FINAL_DIR)/$(TOP).def --out $(FEEDS)
 
+# pictures of the final layout for the documents, redrawn on every call from the DEF in build/final and the
+# global route database; the layout is built only where its DEF is missing
+PICTURE_DIR := build/pictures
+PICTURE_DEF := $(FINAL_DIR)/$(TOP).def
+ROUTE_ODB := $(FLOW_RESULTS)/5_1_grt.odb
+# um, the south-west corner of u_stack.bank_t1s and the north-west corner of u_lin_s.table
+GRID_WINDOW ?= 200 600 500 800
+
+.PHONY: pictures picture-units picture-grid picture-congestion
+pictures: picture-units picture-grid picture-congestion
+
+$(PICTURE_DEF):
+	$(MAKE) --no-print-directory final
+
+picture-units: | $(PICTURE_DEF)
+	$(LAYOUT_PYTHON) scripts/picture_units.py --lef $(FLOW_LEFS) --def $(PICTURE_DEF) --png runs/final_units.png
+
+picture-grid: | $(PICTURE_DEF)
+	$(LAYOUT_PYTHON) scripts/picture_grid.py --lef $(FLOW_LEFS) --def $(PICTURE_DEF) --window $(GRID_WINDOW) \
+		--png runs/final_grid_corner.png
+
+picture-congestion: | $(PICTURE_DEF)
+	mkdir -p $(PICTURE_DIR)
+	ROUTE_ODB=$(ROUTE_ODB) USAGE_CSV=$(PICTURE_DIR)/gcell_usage.csv $(OPENROAD_EXE) -exit -threads 4 \
+		flow/gcell_usage.tcl > $(PICTURE_DIR)/gcell_usage.log 2>&1 || (tail -5 $(PICTURE_DIR)/gcell_usage.log; exit 1)
+	tail -1 $(PICTURE_DIR)/gcell_usage.log
+	$(LAYOUT_PYTHON) scripts/picture_congestion.py --lef $(FLOW_LEFS) --def $(PICTURE_DEF) \
+		--usage $(PICTURE_DIR)/gcell_usage.csv --source "global route database $(notdir $(ROUTE_ODB))" \
+		--png runs/final_congestion.png
+
 # sign-off of the final layout: the sign-off command on every group in both modes, then the project's own checks
 # on the same layout, netlist and parasitics. Every own check runs even after a miss. A miss passes only while
 # its name stands as a row of signoff/pending, and the row has to go once the check passes.
