@@ -1141,6 +1141,25 @@ module depth_engine_tb;
     run_case(0, 0, 3);
   endtask
 
+  // a further case in the same run, after the last one has ended and the engine is idle
+  task automatic run_next_case(input string name);
+    int first = words_taken;
+    load_case(name);
+    load_config();
+    stream_once();
+    start_run();
+    check_registers(1);
+    wait_words(first + word_count, {"the stream of case ", name});
+    check_no_more_words(2000);
+    final_status(!stream_clean);
+  endtask
+
+  // the steps case, then constants whose cofactors lie at the edge of their cut
+  task automatic run_steps();
+    run_plain("steps");
+    run_next_case("cofactor");
+  endtask
+
   // single beat faults of every kind; each costs its own tile (and the next, where tlast of beat 511 is missing)
   task automatic run_alignment();
     int tile = 2;
@@ -1603,7 +1622,7 @@ module depth_engine_tb;
       "backpressure": run_backpressure();
       "extremes": run_plain("extremes");
       "threshold": run_plain("threshold");
-      "steps": run_plain("steps");
+      "steps": run_steps();
       "resync": run_resync();
       "alignment": run_alignment();
       "core_reset": run_core_reset();

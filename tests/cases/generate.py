@@ -1,3 +1,4 @@
+import itertools
 import math
 import os
 import random
@@ -441,6 +442,121 @@ def case_steps():
     return writes, tile_beats([pixels[index] for index in order], rng)
 
 
+# cofactor cut edges
+
+# Step constants and weights chosen so that each of the six cofactors has at least two weight patterns at a cut
+# edge. cut_edges finds the patterns, and the case fails to build with fewer.
+CUT_COSINES = [6361, 1711, -1697, -4199, -5302, -4604, -1911, 2648]
+CUT_SINES = [3958, 6468, 6557, 5957, 1239, -1040, -7315, -5013]
+CUT_WEIGHTS = (13, 3)
+CUT_KINDS = ("none", "short", "long", "both")
+
+# operands of each cofactor's two products, as indices into (m00, m01, m02, m11, m12, m22)
+COFACTOR_PRODUCTS = [((3, 5), (4, 4)), ((2, 4), (1, 5)), ((1, 4), (2, 3)), ((0, 5), (2, 2)), ((1, 2), (0, 4)),
+                     ((0, 3), (1, 1))]
+
+
+def cut_edges(regs):
+    weight_s, weight_l = CUT_WEIGHTS
+    kind_weights = (0, weight_s, weight_l, min(15, weight_s + weight_l))
+    edges = [[] for _ in COFACTOR_PRODUCTS]
+    for pattern in itertools.product(range(len(CUT_KINDS)), repeat=model.STEPS):
+        step_weights = [kind_weights[kind] for kind in pattern]
+        if sum(1 for weight in step_weights if weight) < 3:
+            continue
+        sums = [0] * 9
+        for step, weight in enumerate(step_weights):
+            terms = model.products(weight, 0, regs.cosine[step], regs.sine[step], *regs.terms[step])
+            sums = [total + term for total, term in zip(sums, terms)]
+        matrix, _ = model.solver_operands(sums)
+        c00, c01, c02 = model.cofactors(matrix)[:3]
+        if matrix[0] * c00 + matrix[1] * c01 + matrix[2] * c02 < regs.det_min << 18:
+            continue
+
+        # the difference lies one or two units below a multiple of 2^17, and the cut does not clamp it
+        for index, (first, second) in enumerate(COFACTOR_PRODUCTS):
+            difference = matrix[first[0]] * matrix[first[1]] - matrix[second[0]] * matrix[second[1]]
+            if difference % (1 << 17) >= (1 << 17) - 2 and -(1 << 17) <= difference >> 17 < (1 << 17) - 1:
+                edges[index].append(([CUT_KINDS[kind] for kind in pattern], matrix))
+    return edges
+
+
+def raised_result(sums, count, det_min, index):
+    matrix, right = model.solver_operands(sums)
+    cofactor = list(model.cofactors(matrix))
+    cofactor[index] += 1
+    c00, c01, c02, c11, c12, c22 = cofactor
+    r0, r1, r2 = right
+    det = matrix[0] * c00 + matrix[1] * c01 + matrix[2] * c02
+    big_x0, big_x1, big_x2 = model.normalize([r0 * c00 + r1 * c01 + r2 * c02, r0 * c01 + r1 * c11 + r2 * c12,
+                                              r0 * c02 + r1 * c12 + r2 * c22], 24)
+    phase, magnitude = model.cordic(big_x1, big_x2)
+    valid = count >= 3 and det >= (det_min << 18) and big_x0 > 0
+    return phase, model.contrast_code(magnitude, big_x0) if valid else 0, valid
+
+
+def raised_word(codes_s, codes_l, regs, index):
+    sums0, count0, clamped0 = model.frequency_sums(codes_s[0], codes_l[0], regs)
+    sums1, count1, clamped1 = model.frequency_sums(codes_s[1], codes_l[1], regs)
+    result0 = model.frequency_result(sums0, count0, regs.det_min)
+    phase1, contrast1, valid1 = raised_result(sums1, count1, regs.det_min, index)
+    unwrapped = model.unwrap(result0["phase"], phase1, regs.freq_ratio)
+    return model.output_word(unwrapped, result0["contrast"], contrast1, regs.thr0, regs.thr1,
+                             not (result0["valid"] and valid1), clamped0 or clamped1)
+
+
+def case_cofactor():
+    rng = random.Random(606)
+    gamma_s, gamma_l, writes = workload_setup()
+
+    # Every configuration register is written, so that the case can follow another one in the same run.
+    writes += [
+        (model.WEIGHTS, weights(*CUT_WEIGHTS)),
+        (model.FREQ_RATIO, 0x0800),
+        (model.DET_MIN, 64),
+    ]
+    for step in range(model.STEPS):
+        writes.append((model.STEP_COS_BASE + 8 * step, CUT_COSINES[step] & 0xFFFFFFFF))
+        writes.append((model.STEP_SIN_BASE + 8 * step, CUT_SINES[step] & 0xFFFFFFFF))
+    regs = model.Registers().apply(writes)
+    sensor = Sensor(gamma_s, gamma_l, 0x3E6 / 256.0, 0.0, rng)
+    edges = cut_edges(regs)
+    for index, patterns in enumerate(edges):
+        if len(patterns) < 2:
+            raise RuntimeError("cofactor %d has %d edge patterns" % (index, len(patterns)))
+
+    # Each edge pattern of f1 goes into three pixels whose word would change if the cut rounded that cofactor up,
+    # so that the cut's last bit reaches the output.
+    pixels = []
+    for index, patterns in enumerate(edges):
+        for pattern, matrix in patterns:
+            found = 0
+            for _ in range(2000):
+                offset = rng.uniform(3000.0, 30000.0)
+                codes_s, codes_l = extreme_pixel(sensor, regs, None, pattern, offset, offset * rng.uniform(0.3, 0.8),
+                                                 rng.random())
+                word, results = model.pixel(codes_s, codes_l, regs)
+                if results[1]["matrix"] != matrix or (word >> 30) & 1:
+                    continue
+                if word != raised_word(codes_s, codes_l, regs, index):
+                    pixels.append((codes_s, codes_l))
+                    found += 1
+                    if found == 3:
+                        break
+            if found < 3:
+                raise RuntimeError("no pixel shows the cut edge of cofactor %d" % index)
+
+    # ordinary fringes
+    angles = step_angles(regs)
+    while len(pixels) < model.PIXELS_PER_TILE:
+        offset = rng.uniform(1000.0, 40000.0)
+        phase = rng.random()
+        pixels.append(sensor.fringe(offset, (offset * 0.6, offset * 0.5), (phase, (phase * 8) % 1.0), angles))
+    order = list(range(len(pixels)))
+    rng.shuffle(order)
+    return writes, tile_beats([pixels[index] for index in order], rng)
+
+
 # output files
 
 def write_hex(path, lines):
@@ -477,6 +593,7 @@ CASES = {
     "threshold": case_threshold,
     "resync": case_resync,
     "steps": case_steps,
+    "cofactor": case_cofactor,
 }
 
 
