@@ -199,6 +199,16 @@ FEEDS := signoff/$(TOP).feeds.toml
 feeds:
 	python3 scripts/supply_feeds.py --def $(FINAL_DIR)/$(TOP).def --out $(FEEDS)
 
+# clock tree and hold buffers of the final layout, by level, cell, load and path class
+CENSUS_DIR := build/census
+.PHONY: buffer-census
+buffer-census:
+	mkdir -p $(CENSUS_DIR)
+	CENSUS_ODB=$(FLOW_RESULTS)/6_final.odb CENSUS_REPORT=$(CENSUS_DIR)/buffer_census.rpt \
+		$(OPENROAD_EXE) -exit flow/buffer_census.tcl > $(CENSUS_DIR)/buffer_census.log 2>&1 \
+		|| (tail -5 $(CENSUS_DIR)/buffer_census.log; exit 1)
+	sed -n '1,16p' $(CENSUS_DIR)/buffer_census.rpt
+
 # pictures of the final layout for the documents, redrawn on every call from the DEF in build/final and the
 # global route database; the layout is built only where its DEF is missing
 PICTURE_DIR := build/pictures

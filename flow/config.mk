@@ -58,8 +58,9 @@ export SCAN_CHAINS_PCLK = 1
 # tree, about 0.8 ns ahead of the registers at the slow corner, and the port budgets are read again from the
 # built tree before timing repair, so the flow's own repair after the tree is skipped.
 # Leaves aim at a slew of 0.18 ns at the slow corner (about 0.13 ns at the typical one, against sign-off's
-# 0.15 ns), which lets a buf_2 drive a full cluster of 8; the skew bound keeps the hold repair small.
-export CTS_ARGS = -sink_clustering_size 8 -max_slew 0.18 -max_skew 0.15
+# 0.15 ns), which lets a small cell drive a full cluster of 8. The skew bound leaves the own check (0.22 ns)
+# about 40 ps.
+export CTS_ARGS = -sink_clustering_size 8 -max_slew 0.18 -max_skew 0.10
 export PRE_CTS_TCL = $(FLOW_DIR)/cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
@@ -85,10 +86,10 @@ export ECO_HOLD_MARGIN = 0.02
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl
 
-# a changed hook reruns its own stage
+# a changed hook reruns its own stage, and a changed setting the whole layout
 flow_results = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)
 $(flow_results)/2_1_floorplan.odb: $(FLOW_DIR)/scan_swap.tcl $(FLOW_DIR)/tracks.tcl \
-  $(FLOW_DIR)/routing_layers.tcl $(FLOORPLAN_DIR)/die_area
+  $(FLOW_DIR)/routing_layers.tcl $(FLOORPLAN_DIR)/die_area $(FLOW_DIR)/config.mk
 $(flow_results)/2_4_floorplan_pdn.odb: $(FLOW_DIR)/floorplan_write.tcl
 $(flow_results)/3_1_place_gp_skip_io.odb: $(FLOW_DIR)/scan_stitch.tcl
 $(flow_results)/3_3_place_gp.odb: $(FLOW_DIR)/global_place_write.tcl

@@ -128,7 +128,7 @@ foreach inst [$block getInsts] {
   $clock_pin connect $tap_net
   $tap setLocation $tap_x $tap_y
   $tap setPlacementStatus PLACED
-  set buffer [odb::dbInst_create $block $tap_master "${name}_clock_trunk"]
+  set buffer [odb::dbInst_create $block $tap_master "${name}_clock_root"]
   set trunk_net [odb::dbNet_create $block "${name}_clock_trunk"]
   $trunk_net setSigType CLOCK
   [$buffer findITerm X] connect $trunk_net
