@@ -475,6 +475,11 @@ netlist of commit 5f03268:
 Utilization is (standard cells + macros) / core area. It is 53.00% after the scan swap and 52.81% after detailed
 placement.
 
+The size estimate is about 31,000 standard cells at synthesis (31,611 logic cells for the netlist with three solver
+multipliers, in the synthesis record). The sign-off configuration plans 62,000 cells, twice the estimate, because
+synthesis settings alone move the count by about half, and the sign-off size check allows 1.5 times that plan
+(93,000 cells) as the ceiling of the synthesized netlist.
+
 The RTL is frozen from the first full layout pass on, with the outline above: a die of 1,781.28 x 1,115.10 um
 (1,986,305 um2, aspect 1.597) and a core of 1,761.12 x 1,092.42 um (1,923,883 um2) with its lower left corner at
 (10.08, 11.34) um. ``FLOORPLAN_OUTLINE`` in the Makefile holds it, and the floorplan script no longer sizes the die
@@ -514,8 +519,9 @@ Timing budgets
      - 5.3 ns clock to data, 5% derate and 0.3 ns setup leave about 1.1 ns for the wire into the capture register,
        before the clock advance
    * - SRAM inputs, hold
-     - 0.8 to 1.1 ns at the slow corner and 0.3 to 0.4 ns at the fast corner, paid by clocking the macros about
-       0.8 ns ahead of the register tree and by delay cells
+     - 0.8 to 1.1 ns at the slow corner and 0.3 to 0.5 ns at the fast corner, paid by clocking the macros about
+       1.0 ns ahead of the register tree, through a tap of two buffers that gives each clock pin a sharp edge, and
+       by delay cells where that is short
    * - solver multipliers, product stage
      - two register stages each
    * - pass-through
