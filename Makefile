@@ -156,19 +156,34 @@ final: route
 
 # hand-off views of the final layout: LEF abstract, Liberty and SPEF at the slow and fast corners, netlist and
 # the constraints of both modes. The kit's extraction rules are nominal, so each corner takes the wire
-# capacitance 12% higher (slow) or lower (fast), as sign-off does. Each corner's Liberty view comes from a
-# session of its own.
+# capacitance 12% higher (slow) or lower (fast), as sign-off does. Each corner's and mode's Liberty view comes
+# from a session of its own.
 VIEW_WORK := build/views
 FAST_LIBERTY := $(IHP_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 	$(IHP_LIBS)/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_fast_1p32V_m55C.lib \
 	$(IHP_LIBS)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_fast_1p32V_m55C.lib
+LIBERTY_slow = $(SLOW_LIBERTY)
+LIBERTY_fast = $(FAST_LIBERTY)
 EXTRACTION_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 CAPACITANCE_SCALE_slow := 1.12
 CAPACITANCE_SCALE_fast := 0.88
 VIEW_ENV = FINAL_ODB=$(FLOW_RESULTS)/6_final.odb CONSTRAINTS_SDC=$(FLOW_SDC) \
 	SLOW_VIEW_LIBS="$(SLOW_LIBERTY)" FAST_VIEW_LIBS="$(FAST_LIBERTY)" \
 	SLOW_VIEW_SPEF=$(FINAL_DIR)/$(TOP)_slow.spef FAST_VIEW_SPEF=$(FINAL_DIR)/$(TOP)_fast.spef
-VIEW_RUN = $(OPENROAD_EXE) -exit -threads 8
+VIEW_THREADS ?= 8
+VIEW_RUN = $(OPENROAD_EXE) -exit -threads $(VIEW_THREADS)
+MODE_SDC_func := constraints/func.sdc
+MODE_SDC_shift := constraints/shift.sdc
+VIEW_PREFIX_func := $(TOP)
+VIEW_PREFIX_shift := $(TOP)_shift
+
+# $(call timing_view,corner,mode): the Liberty view of one corner in one mode
+define timing_view
+	$(VIEW_ENV) CONSTRAINTS_SDC=$(MODE_SDC_$(2)) VIEW_LIBS="$(LIBERTY_$(1))" VIEW_SPEF=$(FINAL_DIR)/$(TOP)_$(1).spef \
+		VIEW_NAME=$(VIEW_PREFIX_$(2))_$(1) VIEW_LIB=$(FINAL_DIR)/$(VIEW_PREFIX_$(2))_$(1).lib \
+		$(VIEW_RUN) flow/views_timing.tcl > $(VIEW_WORK)/timing_$(2)_$(1).log 2>&1 \
+		|| (tail -20 $(VIEW_WORK)/timing_$(2)_$(1).log; exit 1)
+endef
 
 views: final
 	mkdir -p $(VIEW_WORK)
@@ -177,16 +192,14 @@ views: final
 		$(VIEW_RUN) flow/views_extract.tcl > $(VIEW_WORK)/extract.log 2>&1 || (tail -20 $(VIEW_WORK)/extract.log; exit 1)
 	python3 flow/spef_scale.py --scale $(CAPACITANCE_SCALE_slow) $(VIEW_WORK)/$(TOP)_nominal.spef $(FINAL_DIR)/$(TOP)_slow.spef
 	python3 flow/spef_scale.py --scale $(CAPACITANCE_SCALE_fast) $(VIEW_WORK)/$(TOP)_nominal.spef $(FINAL_DIR)/$(TOP)_fast.spef
-	$(VIEW_ENV) VIEW_LIBS="$(SLOW_LIBERTY)" VIEW_SPEF=$(FINAL_DIR)/$(TOP)_slow.spef VIEW_NAME=$(TOP)_slow \
-		VIEW_LIB=$(FINAL_DIR)/$(TOP)_slow.lib $(VIEW_RUN) flow/views_timing.tcl > $(VIEW_WORK)/timing_slow.log 2>&1 \
-		|| (tail -20 $(VIEW_WORK)/timing_slow.log; exit 1)
-	$(VIEW_ENV) VIEW_LIBS="$(FAST_LIBERTY)" VIEW_SPEF=$(FINAL_DIR)/$(TOP)_fast.spef VIEW_NAME=$(TOP)_fast \
-		VIEW_LIB=$(FINAL_DIR)/$(TOP)_fast.lib $(VIEW_RUN) flow/views_timing.tcl > $(VIEW_WORK)/timing_fast.log 2>&1 \
-		|| (tail -20 $(VIEW_WORK)/timing_fast.log; exit 1)
-	$(VIEW_ENV) MODE_SDC=constraints/func.sdc VIEW_SDC=$(FINAL_DIR)/$(TOP).sdc \
+	$(call timing_view,slow,func)
+	$(call timing_view,fast,func)
+	$(call timing_view,slow,shift)
+	$(call timing_view,fast,shift)
+	$(VIEW_ENV) MODE_SDC=$(MODE_SDC_func) VIEW_SDC=$(FINAL_DIR)/$(TOP).sdc \
 		$(VIEW_RUN) flow/views_constraints.tcl > $(VIEW_WORK)/constraints_func.log 2>&1 \
 		|| (tail -20 $(VIEW_WORK)/constraints_func.log; exit 1)
-	$(VIEW_ENV) MODE_SDC=constraints/shift.sdc VIEW_SDC=$(FINAL_DIR)/$(TOP)_shift.sdc \
+	$(VIEW_ENV) MODE_SDC=$(MODE_SDC_shift) VIEW_SDC=$(FINAL_DIR)/$(TOP)_shift.sdc \
 		$(VIEW_RUN) flow/views_constraints.tcl > $(VIEW_WORK)/constraints_shift.log 2>&1 \
 		|| (tail -20 $(VIEW_WORK)/constraints_shift.log; exit 1)
 	cp $(FLOW_RESULTS)/6_final.v $(FINAL_DIR)/$(TOP).v
@@ -238,6 +251,90 @@ picture-congestion: | $(PICTURE_DEF)
 	$(LAYOUT_PYTHON) scripts/picture_congestion.py --lef $(FLOW_LEFS) --def $(PICTURE_DEF) \
 		--usage $(PICTURE_DIR)/gcell_usage.csv --source "global route database $(notdir $(ROUTE_ODB))" \
 		--png runs/final_congestion.png
+
+# The views read back as the chip reads them (a wrapper netlist, the abstract, one Liberty view and the hand-off
+# SDC counted from the block's budget reference) against flat timing of the routed block with the same SPEF and
+# its own SDC, at each corner and mode. With the SDC's driving cells, which meet the view's lumped pin
+# capacitance instead of the extracted wire, each port's slack must agree within the hold uncertainty (50 ps).
+# With an ideal ramp at every input, as the views were characterized, it must agree within 10 ps. The resets are
+# not compared, because the view turns their delay bound, which ignores clock latency, into a setup arc that
+# holds the clock tree's delay.
+CHECK_DIR := build/views_check
+CHECK_VIEWS ?= $(FINAL_DIR)
+CHECK_THREADS ?= 4
+CHECK_RUNS := $(foreach corner,slow fast,$(foreach mode,func shift,$(addprefix $(corner)-$(mode)-,driver ramp)))
+CHECK_TOLERANCE_driver := 50
+CHECK_TOLERANCE_ramp := 10
+CHECK_RAMP := 0.1
+HANDOFF_SDC_func := $(TOP).sdc
+HANDOFF_SDC_shift := $(TOP)_shift.sdc
+check_corner = $(word 1,$(subst -, ,$*))
+check_mode = $(word 2,$(subst -, ,$*))
+check_drive = $(word 3,$(subst -, ,$*))
+
+.PHONY: views-check check-lef handoff release
+views-check:
+	@mkdir -p $(CHECK_DIR)
+	@status=0; for run in $(CHECK_RUNS); do \
+		$(MAKE) --no-print-directory views-check-$$run > $(CHECK_DIR)/$$run.log 2>&1 || status=1; \
+		grep -E '^views check' $(CHECK_DIR)/$$run.log || { echo "views check $$run: FAIL, no verdict"; status=1; }; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "views check: PASS"; else echo "views check: FAIL (logs in $(CHECK_DIR))"; fi; \
+	exit $$status
+
+views-check-%:
+	rm -rf $(CHECK_DIR)/$*
+	mkdir -p $(CHECK_DIR)/$*
+	$(if $(filter ramp,$(check_drive)),INPUT_RAMP=$(CHECK_RAMP)) LAYOUT_LEFS="$(FLOW_LEFS)" \
+		VIEW_LIBS="$(LIBERTY_$(check_corner))" LAYOUT_DEF=$(FINAL_DIR)/$(TOP).def \
+		VIEW_SPEF=$(FINAL_DIR)/$(TOP)_$(check_corner).spef MODE_SDC=$(MODE_SDC_$(check_mode)) \
+		PORT_TIMING=$(CHECK_DIR)/$*/flat.tsv $(OPENROAD) -exit -no_splash -threads $(CHECK_THREADS) flow/views_flat.tcl \
+		> $(CHECK_DIR)/$*/flat.log 2>&1 || (tail -20 $(CHECK_DIR)/$*/flat.log; exit 1)
+	$(if $(filter ramp,$(check_drive)),INPUT_RAMP=$(CHECK_RAMP)) VIEW_TOP=$(TOP) CHECK_WORK=$(CHECK_DIR)/$* \
+		TECH_LEF=$(PLATFORM_LEF)/sg13g2_tech.lef BLOCK_LEF=$(CHECK_VIEWS)/$(TOP).lef \
+		VIEW_LIBS="$(firstword $(LIBERTY_$(check_corner)))" \
+		BLOCK_LIB=$(CHECK_VIEWS)/$(VIEW_PREFIX_$(check_mode))_$(check_corner).lib \
+		BLOCK_SDC=$(CHECK_VIEWS)/$(HANDOFF_SDC_$(check_mode)) \
+		FLAT_TIMING=$(CHECK_DIR)/$*/flat.tsv PORT_TIMING=$(CHECK_DIR)/$*/view.tsv \
+		$(OPENROAD) -exit -no_splash -threads $(CHECK_THREADS) flow/views_check.tcl \
+		> $(CHECK_DIR)/$*/view.log 2>&1 || (tail -20 $(CHECK_DIR)/$*/view.log; exit 1)
+	python3 scripts/views_compare.py --flat $(CHECK_DIR)/$*/flat.tsv --view $(CHECK_DIR)/$*/view.tsv \
+		--tolerance $(CHECK_TOLERANCE_$(check_drive)) --skip rst_n presetn \
+		--label "$(check_corner) $(check_mode) $(check_drive)"
+
+# the abstract's size, pin edges and layers, blockages, and its pins against every Liberty view
+check-lef:
+	python3 scripts/check_lef.py --lef $(CHECK_VIEWS)/$(TOP).lef --tech-lef $(PLATFORM_LEF)/sg13g2_tech.lef --top $(TOP) \
+		--size $(FLOORPLAN_OUTLINE) \
+		--lib $(foreach mode,func shift,$(foreach corner,slow fast,$(CHECK_VIEWS)/$(VIEW_PREFIX_$(mode))_$(corner).lib))
+
+# the hand-off folder: copies of the views and the layout that sign-off read, with a manifest of sizes and
+# digests; it is written only while the layout is the one of the last whole sign-off run and every view is
+# newer than the database it came from
+HANDOFF_DIR := build/handoff
+SIGNOFF_REPORT ?= build/signoff/$(TOP)/report.json
+SIGNOFF_DEF ?= $(FINAL_DIR)/$(TOP).def
+SIGNOFF_GDS ?= $(FINAL_DIR)/$(TOP).gds
+VIEW_FILES := $(TOP).lef $(foreach mode,func shift,$(foreach corner,slow fast,$(VIEW_PREFIX_$(mode))_$(corner).lib)) \
+	$(TOP)_slow.spef $(TOP)_fast.spef $(TOP).sdc $(TOP)_shift.sdc
+HANDOFF_FILES := $(TOP).gds $(TOP).v $(VIEW_FILES)
+
+handoff:
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)
+	cp -p $(addprefix $(FINAL_DIR)/,$(HANDOFF_FILES)) $(HANDOFF_DIR)/
+	python3 scripts/handoff_manifest.py --report $(SIGNOFF_REPORT) --def $(SIGNOFF_DEF) --gds $(SIGNOFF_GDS) \
+		--database $(FLOW_RESULTS)/6_final.odb --database-def $(FLOW_RESULTS)/6_final.def \
+		--database-netlist $(FLOW_RESULTS)/6_final.v --own-checks $(OWN_DIR)/own_checks.log \
+		--views $(addprefix $(HANDOFF_DIR)/,$(VIEW_FILES)) --out $(HANDOFF_DIR)/manifest.txt \
+		$(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES)) || { rm -rf $(HANDOFF_DIR); exit 1; }
+
+# one build of the hand-off: the views and the whole sign-off of the same final layout, the views' own checks,
+# and the hand-off folder; the loop check must pass outright, whatever signoff/pending holds
+release: views signoff
+	$(MAKE) --no-print-directory views-check check-lef
+	grep -E '^loop-slack PASS' $(OWN_DIR)/own_checks.log || { echo "release: the loop check did not pass"; exit 1; }
+	$(MAKE) --no-print-directory handoff
 
 # sign-off of the final layout: the sign-off command on every group in both modes, then the project's own checks
 # on the same layout, netlist and parasitics. Every own check runs even after a miss. A miss passes only while
