@@ -2,16 +2,69 @@ Integration notes
 =================
 
 ``depth_engine`` is handed over as a hard macro with its GDS, LEF abstract, Liberty timing models at the slow
-(1.08 V, 125 C) and fast (1.32 V, -40 C) corners, the final netlist, SPEF and the SDC of each mode. These notes give
-what the chip level must provide and respect. Ports and registers are specified in the interface document.
+(1.08 V, 125 C) and fast (1.32 V, -40 C) corners for the functional and the shift mode, the final netlist, SPEF at
+both corners and the SDC of each mode. These notes give what the chip level must provide and respect. Ports and
+registers are specified in the interface document. Figures are those of the layout of run 8 and of its views as
+the run record Views read back gives them.
 
 Placement and routing
 ---------------------
 
-The macro is a 1.6:1 rectangle, long side west to east, and must be placed in R0 or MY so that its pin edges keep
-their meaning: the sample stream faces north towards the DMA, the phase output, APB, clocks, resets and test ports face
-south, and the raw frame bus enters on the west edge and leaves on the east edge. The block routes on Metal1 to
-TopMetal1. TopMetal2 is left wholly to the chip grid, so chip straps may run over the whole macro.
+The macro is 1,781.28 x 1,115.10 um, class BLOCK, with its origin at the lower left corner. It is placed in R0,
+the only orientation that its abstract allows, since it declares no symmetry. The pin edges then keep their
+meaning: the sample stream faces north towards the DMA, the phase output, APB, clocks, resets and test ports face
+south, and the raw frame bus enters on the west edge and leaves on the east edge.
+
+Every signal pin is a 0.20 x 0.72 um shape that touches the die edge, on the vertical layer Metal2 on the north
+and south edges and on the horizontal layer Metal3 on the west and east edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Ports
+     - Span along the edge (um)
+     - Pitch (um)
+   * - north
+     - Metal2
+     - ``s_axis_*`` (68)
+     - x 793.92 to 986.88
+     - 2.88
+   * - south
+     - Metal2
+     - ``clk``, ``rst_n``, ``pclk``, ``presetn``, then ``apb_*`` (85)
+     - x 49.92 to 291.84
+     - 2.88
+   * - south
+     - Metal2
+     - ``m_axis_*`` (35)
+     - x 841.92 to 939.84
+     - 2.88
+   * - south
+     - Metal2
+     - ``scan_en``, ``test_mode``, ``scan_in[*]``, ``scan_out[*]`` (18)
+     - x 1,682.40 to 1,731.36
+     - 2.88
+   * - west
+     - Metal3
+     - ``raw_in[*]`` (144), 72 at the height of each stack row
+     - y 695.10 to 784.56 and 955.92 to 1,045.38
+     - 1.26
+   * - east
+     - Metal3
+     - ``raw_out[*]`` (144), as on the west edge
+     - y 695.10 to 784.56 and 955.92 to 1,045.38
+     - 1.26
+
+The block's cells stay inside its core, 10.08 um from the west and east edges and 11.34 um from the south and north
+edges. The chip keeps a placement halo of at least 10 um around the die, so that its router can reach the edge pins
+without detours.
+
+The block routes on Metal1 to TopMetal1, and its abstract blocks Metal1 to TopMetal1 over the whole outline. The
+chip may therefore route over the block on TopMetal2 only, signals and its supply grid alike. The block draws
+nothing on TopVia2 or TopMetal2, so the kit's TopMetal2 spacing rule (5 um between lines wider than 5 um that run
+side by side for over 50 um) concerns the chip's lines alone.
 
 Power
 -----
@@ -80,22 +133,176 @@ fill yet and is below the kit's minimum density on Activ (29.0% against 35%), Me
 against 35%, and under 25% in every 800 um window on Metal2 to Metal5) and TopMetal1 (11.6% against 25%), as the
 run record "Static drop and density of the layout of run 8" lists.
 
-Clocks and resets
------------------
+Clocks
+------
 
-``clk`` (137.5 MHz) and ``pclk`` (50 MHz) are asynchronous. The port budgets of the SDC count from the mean arrival
-of each clock at the block's registers, so the chip's clock tree must balance to the block's clock pin with the
-insertion delay that the Liberty view gives. ``rst_n`` and ``presetn`` are asynchronous, active low, and each must be
-held for at least 80 ns. The tables are undefined after any ``rst_n`` assertion and must be loaded again before the
-run bit is set.
+``clk`` (137.5 MHz) and ``pclk`` (50 MHz) are asynchronous to each other. In shift mode both run at up to 25 MHz,
+again asynchronously.
+
+The Liberty views give each clock pin's insertion delay as a clock tree path, from the earliest sink (minimum) to
+the latest register (maximum), without derates. The port budgets of the SDC count from the mean arrival of each
+clock at the block's registers, with the derates in, which the views do not carry. Figures at a 0.1 ns transition
+at the clock pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Clock
+     - Earliest sink (ns)
+     - Latest register (ns)
+     - Mean register arrival, budget reference (ns)
+   * - slow
+     - ``clk``
+     - 0.771 (a memory clock pin)
+     - 1.862
+     - 1.764
+   * - slow
+     - ``pclk``
+     - 0.491
+     - 0.528
+     - 0.508
+   * - fast
+     - ``clk``
+     - 0.325 (a memory clock pin)
+     - 0.787
+     - 0.745
+   * - fast
+     - ``pclk``
+     - 0.223
+     - 0.241
+     - 0.232
+
+The memory clock pins are tapped ahead of the register tree on purpose. The chip's clock tree must clock its
+registers on the block's interfaces at the mean register arrival after the edge at the block's pin, so that the
+budgets of the specification (sample stream 2.9 ns, phase output 3.3 ns, raw frame bus 3.6 ns, APB 8 ns, in and
+out) apply as they stand. The chip's own timing of those paths then uses the views, not the budgets.
+
+The views' setup and hold times contain the block's 5% on-chip variation. Their clock-to-output delays do not: the
+chip applies its 5% cell-delay derate to the block's instance as to its own cells, and no check derate. Timed that
+way, with ``sg13g2_buf_4`` drivers and 20 fF loads, the views agree with flat timing of the block within 16 ps on
+the functional ports and within 28 ps on ``scan_in[0]``, whose pin feeds 173 fF of wire. An instance derate of
+1.0 made the outputs 45 to 140 ps optimistic at the slow corner.
+
+Resets
+------
+
+``rst_n`` (``clk``) and ``presetn`` (``pclk``) are active low. Assertion is asynchronous, and release passes a
+two-stage synchronizer in its own clock. Each reset must be held for at least 80 ns, alone or together. During a
+core reset ``s_axis_tready`` and ``m_axis_tvalid`` are low. ``apb_pready`` is low while ``presetn`` is asserted
+and from the third ``pclk`` edge after ``rst_n`` falls until the core has left reset, and an APB access in flight
+at a core reset completes with ``apb_pslverr``. Every ``rst_n`` assertion leaves both gamma tables undefined, so
+software must load them again before it sets the run bit. ``presetn`` alone leaves the tables and the core
+registers as they are.
+
+The block's SDC bounds each reset's assertion to 7.27 ns from its pin, with clock latency ignored. Inside the
+block ``rst_n`` takes 0.583 ns (slow) and 0.223 ns (fast), and ``presetn`` 0.435 and 0.168 ns, so the chip must
+bring the reset to the pin within the rest. The views carry each reset as a setup arc to its clock that includes
+the clock tree, so a delay bound with clock latency ignored on the chip reads them 1.65 ns (slow) optimistic: time
+the reset nets to the pin on the chip instead. The reset inputs have no hold arc.
 
 Test
 ----
 
-In shift mode ``scan_en`` and ``test_mode`` are high and both clocks run at up to 25 MHz. There are eight chains:
-``scan_in[0]`` to ``scan_in[6]`` and the matching outputs are on ``clk``, ``scan_in[7]`` and ``scan_out[7]`` on
-``pclk``. The scan outputs are low whenever ``scan_en`` is low. ``test_mode`` bypasses both reset synchronizers, so
-the tester drives the resets directly. The SRAMs' BIST ports are tied inactive inside the block.
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - Clocks
+   * - functional
+     - 0
+     - 0
+     - ``clk`` 7.27 ns, ``pclk`` 20 ns
+   * - shift
+     - 1
+     - 1
+     - ``clk`` and ``pclk`` 40 ns (25 MHz) at most, asynchronous
+
+Every flip-flop (5,319) is a scan flip-flop. The chains are balanced by length within each clock:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Ports
+     - Clock
+     - Length
+   * - 0 to 5
+     - ``scan_in[0]`` to ``scan_in[5]``, ``scan_out[0]`` to ``scan_out[5]``
+     - ``clk``
+     - 747 each
+   * - 6
+     - ``scan_in[6]``, ``scan_out[6]``
+     - ``clk``
+     - 748
+   * - 7
+     - ``scan_in[7]``, ``scan_out[7]``
+     - ``pclk``
+     - 89
+
+A full load of the longest chain takes 748 shift cycles, 29.9 us at 25 MHz. In shift mode the SDC gives each scan
+port 10 ns in and out (a quarter of the shift period), and the shift-mode Liberty views carry the scan outputs'
+clock-to-output delays. ``scan_en`` also opens every clock gate. ``test_mode`` bypasses both reset synchronizers,
+so the tester drives the resets directly and holds them still while the clocks run. Each ``scan_out`` leaves
+through an AND with ``scan_en``, so it is low whenever ``scan_en`` is low, and the functional views give it no arc.
+Capture (``scan_en`` low, ``test_mode`` high) is not a constrained mode of the block, and no view covers it.
+
+Memories
+--------
+
+The six SRAMs (four ``RM_IHPSG13_1P_256x48_c2_bm_bist``, two ``RM_IHPSG13_1P_256x32_c2_bm_bist``) stand behind
+wrappers that tie their BIST ports inactive: ``A_BIST_EN``, ``A_BIST_CLK``, ``A_BIST_MEN``, ``A_BIST_WEN`` and
+``A_BIST_REN`` low, BIST address, data and mask zero, ``A_BM`` all ones and ``A_DLY`` high. No BIST signal reaches
+the block's pins, so a chip-level memory BIST cannot reach these macros, and the scan chains do not cover their
+arrays. The gamma tables can be written and read back through the APB table window (``TABLE_S``, ``TABLE_L``)
+while the engine is idle. The stack banks are reached only through the sample stream and the phase output.
+
+The kit's SRAM timing views exist at the slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -55 C)
+corners, so the block's fast views pair cells at -40 C with memories at -55 C. No port arc of the block's views
+passes through a memory.
+
+Hand-off files
+--------------
+
+``make release`` builds the final layout, writes the views from it, runs the whole sign-off of the same layout, the
+views' read-back check and the abstract's check, and collects the files below in ``build/handoff``. It fails when
+the sign-off command or an own check fails, when the loop check does not pass, or when a view check fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+     - Written by
+   * - ``depth_engine.gds``
+     - layout, merged with the cells and memories
+     - ``make final``
+   * - ``depth_engine.lef``
+     - abstract: pins, supply pins on TopMetal1, blockages on Metal1 to TopMetal1
+     - ``make views``
+   * - ``depth_engine_slow.lib``, ``depth_engine_fast.lib``
+     - timing model, functional mode
+     - ``make views``
+   * - ``depth_engine_shift_slow.lib``, ``depth_engine_shift_fast.lib``
+     - timing model, shift mode
+     - ``make views``
+   * - ``depth_engine.v``
+     - final netlist
+     - ``make views``
+   * - ``depth_engine_slow.spef``, ``depth_engine_fast.spef``
+     - extracted parasitics, wire capacitance 12% over and under the kit's nominal rules
+     - ``make views``
+   * - ``depth_engine.sdc``, ``depth_engine_shift.sdc``
+     - the block's constraints of each mode, flat, with the built clock tree as budget reference
+     - ``make views``
+   * - ``manifest.txt``
+     - size and sha256 of each file, the sign-off verdict and the digest of the signed-off DEF
+     - ``make handoff``
+
+The manifest is written only while the GDS and DEF are those that the last whole sign-off run read and every view
+is newer than the routed database it came from.
 
 Software
 --------
