@@ -54,6 +54,14 @@ proc ::eco_line { label found } {
     [dict get $found hold_fast] [dict get $found slew] [dict get $found capacitance] [dict get $found fanout]
 }
 
+proc ::eco_places { } {
+  set places [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set places [$inst getName] [$inst getLocation]
+  }
+  return $places
+}
+
 proc ::eco_cells { } {
   set cells [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
@@ -70,9 +78,35 @@ puts $report [::eco_line "before" $before]
 if { [::eco_clean $before] } {
   puts $report "eco: nothing to repair, the routed database is unchanged"
 } else {
+  # one round on the sign-off corners' parasitics: new and resized cells are placed, the nets at every changed
+  # or moved cell lose their wires, and the incremental routers route them again
   set cells_before [::eco_cells]
-  repair_routed_timing -setup_margin 0 -hold_margin $::env(ECO_HOLD_MARGIN) \
-    -extract_args [list -ext_model_file $::env(ECO_RCX_RULES)]
+  set places_before [::eco_places]
+  global_route -start_incremental
+  repair_design -cap_margin 0
+  repair_timing -setup -setup_margin 0 -skip_buffer_removal
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+  detailed_placement
+  set touched [dict create]
+  dict for {name master} [::eco_cells] {
+    if { ![dict exists $cells_before $name] || [dict get $cells_before $name] != $master
+      || [dict get $places_before $name] != [[[ord::get_db_block] findInst $name] getLocation] } {
+      foreach iterm [[[ord::get_db_block] findInst $name] getITerms] {
+        if { [$iterm getNet] != "NULL" && ![[$iterm getNet] isSpecial] } {
+          dict set touched [[$iterm getNet] getName] 1
+        }
+      }
+    }
+  }
+  foreach name [dict keys $touched] {
+    set net [[ord::get_db_block] findNet $name]
+    if { [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
+  puts $report "eco: [dict size $touched] nets routed again"
   ::eco_parasitics $work
   set after [::eco_violations]
   puts $report [::eco_line "after" $after]
