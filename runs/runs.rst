@@ -122,3 +122,14 @@ layout. Area is standard cells and macros, with every flop a scan flop.
      - 0
      - 1,043,836
      - Clean-checkout sign-off
+   * - 11
+     - c6f4ed2 (RTL of cdede5b)
+     - routed and filled: tree with small leaf cells and a 0.10 ns skew bound, two-buffer memory clock taps, ECO
+       stage; utilization 53.80%
+     - +0.962
+     - 0
+     - +0.079
+     - 1
+     - 0
+     - 1,035,040
+     - Clock tree, memory taps and utilization
