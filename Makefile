@@ -340,7 +340,7 @@ release: views signoff
 # on the same layout, netlist and parasitics. Every own check runs even after a miss. A miss passes only while
 # its name stands as a row of signoff/pending, and the row has to go once the check passes.
 OWN_DIR := build/own_checks
-OWN_CHECKS := loop-slack scan-flush xcheck utilization top-metal clock-tree
+OWN_CHECKS := loop-slack scan-flush xcheck utilization top-metal clock-tree density
 OWN_TIMEOUT ?= 3600
 FINAL_NETLIST := $(FLOW_RESULTS:$(CURDIR)/%=%)/6_final.v
 OWN_THREADS ?= 8
@@ -405,6 +405,17 @@ own-utilization:
 
 own-top-metal:
 	$(LAYOUT_PYTHON) scripts/check_top_metal.py --gds $(FINAL_DIR)/$(TOP).gds --top $(TOP)
+
+# the kit's density deck; TM2.c is left to the chip grid and the chip's fill, since the block draws no TopMetal2.
+# The deck writes into the folder that it starts in and exits 1 on any marker, TM2.c's included.
+DENSITY_GDS ?= $(FINAL_DIR)/$(TOP).gds
+DENSITY_DIR := $(OWN_DIR)/density
+own-density:
+	rm -rf $(DENSITY_DIR) && mkdir -p $(DENSITY_DIR)
+	test -f $(DENSITY_GDS)
+	cd $(DENSITY_DIR) && $(LAYOUT_PYTHON) $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py \
+		--path=$(abspath $(DENSITY_GDS)) --topcell=$(TOP) --run_dir=. --density_only --density_thr=4 > run.log 2>&1 || true
+	$(LAYOUT_PYTHON) scripts/check_density.py --allow TM2.c $(DENSITY_DIR)
 
 own-clock-tree:
 	python3 scripts/clock_tree.py --openroad $(OPENROAD) --lef $(FLOW_LEFS) --slow-lib $(SLOW_LIBERTY) \

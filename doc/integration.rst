@@ -125,13 +125,14 @@ and the block's drop must then be measured again at that grid's crossings.
 Density
 -------
 
-The kit's TopMetal2 density rule (TM2.c, at least 25% of the chip) can only be met at chip level, because the block
-draws nothing on TopMetal2. Over the macro the assumed chip grid covers 29.8% of the layer, and the chip's own
-TopMetal2 fill must keep the chip-wide figure between 25% and 70%. The block is to carry its own Activ and metal fill
-on Metal1 to TopMetal1, so the chip's fill keeps out of the macro on those layers. The layout of run 8 has no such
-fill yet and is below the kit's minimum density on Activ (29.0% against 35%), Metal1 to Metal5 (9.5% to 26.0%
-against 35%, and under 25% in every 800 um window on Metal2 to Metal5) and TopMetal1 (11.6% against 25%), as the
-run record "Static drop and density of the layout of run 8" lists.
+The block carries its own fill on every layer but TopMetal2: decap cells in the free row space, which bring the
+Activ, and metal fill on Metal1 to TopMetal1 (datatype 22). It meets every rule of the kit's density deck but one,
+globally and in every 800 um window, so the chip's fill must keep out of the macro on those layers. The kit's
+TopMetal2 density rule (TM2.c, at least 25% of the chip) can only be met at chip level, because the block draws
+nothing on TopMetal2. Over the macro the assumed chip grid covers 29.8% of the layer, and the chip's own TopMetal2
+fill must keep the chip-wide figure between 25% and 70%. The run record "Static drop and density of the layout of
+run 8" (Fill) gives the figures of each layer. Its Activ density is 35.26% against the minimum of 35%, so the chip
+cannot count on the macro to make up a shortfall of Activ elsewhere.
 
 Clocks
 ------

@@ -31,6 +31,9 @@ for an own check under the check's name alone. A row under which nothing fails i
    * - ``clock-tree``
      - final DEF, the sign-off command's parasitics of the slow and fast corners
      - skew at most 0.22 ns and insertion at most 2.2 ns for ``clk`` and ``pclk``
+   * - ``density``
+     - final GDS
+     - the kit's density deck marks no rule but TM2.c
 
 The two timing checks read the parasitics that the sign-off command extracted from the final layout in the same
 run, one SPEF a corner in ``build/signoff/depth_engine/parasitics/``. The command extracts with the kit's nominal
@@ -61,7 +64,14 @@ TopMetal2 belongs to the chip grid, and the block draws nothing on it. The check
 layer map and fails on any shape of any datatype. With no TopMetal2 line in the block, the kit's TM2.bR rule
 (5 um between TopMetal2 lines wider than 5 um that run side by side for over 50 um) has nothing to judge.
 
+The density check runs the kit's density deck (``run_drc.py --density_only``) on the final GDS. For the same reason
+TM2.c (at least 25% TopMetal2) is left to the chip, and the sign-off command's own density rules stay off. Every
+other rule must be free of markers, and the deck's log must show that it completed and ran each minimum and maximum
+rule of Activ, GatPoly, Metal1 to Metal5, TopMetal1 and TopMetal2, because a rule without a marker leaves no entry in
+the report.
+
 Each own check was seen to fail on a bad input: a GDS with one TopMetal2 box, a leaf clock net with 400 times its
-resistance, a cut scan chain, a flop without reset, an outline that gives 43.78%, and a 5.5 ns clock for the loops.
+resistance, a cut scan chain, a flop without reset, an outline that gives 43.78%, a 5.5 ns clock for the loops, and
+the unfilled GDS of run 8 (11 density rules besides TM2.c).
 Both timing checks also fail on a missing SPEF, on a SPEF without one loaded net, and on a sign-off report of
 another layout.

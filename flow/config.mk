@@ -73,6 +73,8 @@ export CAP_MARGIN = 15
 
 # routing
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_report.tcl
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/decap.tcl
+export DECAP_CELLS = sg13g2_decap_4
 
 # ECO on the routed database, with the sign-off corners' wire capacitance
 export PRE_FILLCELL_TCL = $(FLOW_DIR)/eco.tcl
@@ -82,8 +84,11 @@ export ECO_SCALE_SLOW = 1.12
 export ECO_SCALE_FAST = 0.88
 export ECO_HOLD_MARGIN = 0.02
 
-# finishing; decap cells break the kit's Metal1 spacing rule, so the rows are filled with plain fill cells
+# finishing; the decap cells went in before detailed routing, and what is left of the rows takes plain fill cells
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+# metal fill on Metal1 to TopMetal1, never TopMetal2; the platform sets its own rules file, so this one overrides it
+export USE_FILL = 1
+override export FILL_CONFIG = $(FLOW_DIR)/fill.json
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl
 
 # a changed hook reruns its own stage, and a changed setting the whole layout
@@ -96,5 +101,6 @@ $(flow_results)/3_3_place_gp.odb: $(FLOW_DIR)/global_place_write.tcl
 $(flow_results)/3_5_place_dp.odb: $(FLOW_DIR)/place_report.tcl
 $(flow_results)/4_1_cts.odb: $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/post_cts.tcl $(FLOW_DIR)/timing_report.tcl
 $(flow_results)/5_1_grt.odb: $(FLOW_DIR)/global_route_report.tcl $(FLOW_DIR)/timing_report.tcl
+$(flow_results)/5_2_route.odb: $(FLOW_DIR)/decap.tcl
 $(flow_results)/5_3_fillcell.odb: $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/spef_scale.py
 $(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)/6_report.log: $(FLOW_DIR)/final_report.tcl

@@ -140,3 +140,140 @@ chip grid offsets, a wider strap pitch and the MY placement were not run, and ne
 density (``ir/NET.current.csv`` holds the segment currents, unread). The sign-off command's own DRC with
 ``decks.density`` on was not run, the kit's deck stood in for it. No fill was drawn, so whether Activ fill in the
 free row space and macro halos reaches 35% is not known.
+
+Fill
+----
+
+The finishing stage now draws the block's fill, on the flow of 2a0da34 rebuilt from synthesis with the changes
+below (``make final NUM_CORES=4``). Activ comes from decap cells. Ahead of detailed routing, ``flow/decap.tcl``
+(``PRE_DETAIL_ROUTE_TCL``) fills every row gap of four sites or more with ``sg13g2_decap_4``, so the router sees
+their Metal1, and the gaps of one to three sites are left to the fill cells after routing. The 4-site cell has
+3.54 um2 of Activ in its 7.26 um2 (48.7%), where ``sg13g2_fill_2`` has 29.4% and ``sg13g2_decap_8`` 43.8%. The rows
+took 91,643 decap cells, and 8,021 ``sg13g2_fill_2`` and 8,960 ``sg13g2_fill_1`` after routing. The router reported
+0 violations, and the ECO stage found nothing to repair. The utilization check leaves decap cells out, and reads
+53.70% as before.
+
+Metal fill is the flow's ``density_fill`` with the project's rules, ``flow/fill.json`` (``USE_FILL = 1``,
+``FILL_CONFIG``), on Metal1 to TopMetal1 and never on TopMetal2. The platform sets its own rules file after the
+design's settings, so ``flow/config.mk`` sets ``FILL_CONFIG`` with ``override``. The shapes are written on datatype
+22, the filler datatype that the kit's decks read, through the platform's layer map.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layers
+     - Shapes (um)
+     - Spacing to fill and to other shapes (um)
+     - Kit rules
+   * - Metal1, Metal4, Metal5
+     - 4 x 4, 4 x 2, 2 x 2
+     - 0.6
+     - width 1.0 to 5.0 (MnFil.a1, MFil.a2), space 0.42 (MnFil.b, MFil.c)
+   * - Metal2, Metal3
+     - 4 x 4, 4 x 2, 4 x 1.2, 2 x 1.2, 1.2 x 1.2
+     - 0.5
+     - the same
+   * - TopMetal1
+     - 8 x 8, 8 x 5, 5 x 5
+     - 3.0
+     - width 5.0 to 10.0 (TM1Fil.a, TM1Fil.a1), space 3.0 (TM1Fil.b, TM1Fil.c)
+
+A first fill with the Metal1 shapes on every metal left Metal2 at 30.88% and Metal3 at 30.50%, because their
+signal wires leave few gaps of 3.2 um. The narrower shapes and 0.5 um spacing on those two layers mended that. The
+final fill has 7,457 shapes on Metal1, 69,448 on Metal2, 55,719 on Metal3, 41,721 on Metal4, 49,847 on Metal5 and
+8,120 on TopMetal1.
+
+The own check ``density`` (``make own-density``) runs the kit's deck on ``build/final/depth_engine.gds`` (287 s on
+four threads) and passes only when TM2.c is the one rule with markers::
+
+    TM2.c: 1 markers (allowed)
+    density: PASS, 37 rules ran, broken only TM2.c
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Limit
+     - Layout of run 8
+     - Filled layout
+   * - AFil.g, Activ
+     - at least 35%
+     - 29.00%
+     - 35.26%
+   * - GFil.g, GatPoly
+     - at least 15%
+     - 17.25%
+     - 21.23%
+   * - M1.j, Metal1
+     - at least 35%
+     - 25.97%
+     - 43.14%
+   * - M2.j, Metal2
+     - at least 35%
+     - 12.92%
+     - 38.23%
+   * - M3.j, Metal3
+     - at least 35%
+     - 16.32%
+     - 38.10%
+   * - M4.j, Metal4
+     - at least 35%
+     - 13.36%
+     - 41.09%
+   * - M5.j, Metal5
+     - at least 35%
+     - 9.45%
+     - 42.05%
+   * - M2Fil.h to M5Fil.h, each 800 um window
+     - at least 25%
+     - 8 windows short on each layer
+     - no window short
+   * - TM1.c, TopMetal1
+     - at least 25%
+     - 11.60%
+     - 35.06%
+   * - TM2.c, TopMetal2
+     - at least 25%
+     - 0%
+     - 0%, left to the chip
+
+No maximum rule (Mn.k at 60%, MFil.k at 75% a window, AFil.g1 and g3, TM1.d) has a marker. Activ passes by 0.26
+points, about 5,200 um2. The decap cells are what the rows can take, since every gap of four sites or more holds one.
+More Activ could only come from Activ fill outside every cell, in the macro halos and the channels, which was not
+drawn. The check was seen to fail on the unfilled GDS of run 8 (``make own-density`` with ``DENSITY_GDS`` set to
+it), with 11 rules besides TM2.c.
+
+Fill adds wire capacitance, and the flow's extraction sees it. The routed database was extracted with the kit's
+rules once without and once with the metal fill, in a plain session with the slow Liberty views and the routed SDC
+(without the flow's timing settings, so only the difference counts). The nets' total capacitance rose from 340.1 pF
+to 364.1 pF (7%), setup slack fell from 0.703 to 0.644 ns and hold slack rose from 0.202 to 0.236 ns. The flow's
+final timing report, which extracts the filled database, reads as follows. The flow was rebuilt from synthesis in
+between, so the difference there is not the fill's alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Layout before fill (2a0da34)
+     - Filled layout
+   * - slow, setup and hold
+     - 1.052 ns, 0.269 ns
+     - 1.005 ns, 0.278 ns
+   * - fast, setup and hold
+     - 2.727 ns, 0.078 ns
+     - 2.701 ns, 0.088 ns
+
+DRC and LVS of the filled GDS ran with the sign-off command (``--only drc,lvs --out build/signoff/fill -j 4``),
+with the kit's main and extra rules (862 rules, as in run 10), and both passed::
+
+    PASS  lvs          11 of 11 items passed, 685 s
+    PASS  drc          3 of 3 items passed, 1304 s
+            note: density was not checked
+    SIGNOFF PARTIAL depth_engine (not signed off): 2 passed; not run: lock, design, bench, ...
+
+LVS compared 147,859 instances, 39,759 nets and 496 ports, with 0 opens and 0 shorts. Placed before detailed
+routing, the decap cells left no M1.b marker.
+
+Not checked: the sign-off command's timing, power and drop on the filled layout were not run, so whether its
+extraction sees the fill is not known. The hand-off views were not rebuilt. ``decks.density`` stays off, because
+TM2.c fails in the block by design.
