@@ -133,3 +133,14 @@ layout. Area is standard cells and macros, with every flop a scan flop.
      - 0
      - 1,035,040
      - Clock tree, memory taps and utilization
+   * - 12
+     - 7d7cc09, clean checkout
+     - ``make signoff SIGNOFF_ARGS=--record`` with decap cells and metal fill: SIGNOFF PASS from the command, own
+       checks PASS, so ``signoff: PASS``
+     - +0.949
+     - 0
+     - +0.081
+     - 1
+     - 0
+     - 1,035,040
+     - Close-out sign-off
