@@ -1,7 +1,8 @@
 Pictures of the final layout
 ============================
 
-The three pictures below show the final layout of run 8 (RTL cdede5b), the layout that runs 9 and 10 signed off.
+The three pictures below show the final layout of run 12 (commit 7d7cc09), the layout that the close-out sign-off
+passed.
 ``make pictures`` draws them from the DEF that the router wrote from the final database
 (``build/final/depth_engine.def``), the flow's LEF views and the global route database of the same run
 (``5_1_grt.odb`` in the flow's results). It redraws all three on every call, in about 10 seconds, and builds the
@@ -38,7 +39,7 @@ buffers carry none. Every cell without a unit in its name is therefore given the
 belong to, outward from the named cells, one level of logic at a time. The cells still left, such as port buffers
 whose only load is a port, take the unit of their drivers. The clock tree buffers (``clkbuf_*``) keep a grey of
 their own, and the reset synchronizers and scan-output gates share black. Fill cells and antenna diodes are not
-drawn. The counts of the layout of run 8, from the script's output:
+drawn. The counts of the layout of run 12, from the script's output:
 
 .. list-table::
    :header-rows: 1
@@ -47,57 +48,57 @@ drawn. The counts of the layout of run 8, from the script's output:
      - Cells drawn
      - Of them by name
    * - ``u_input``, sample input
-     - 251
+     - 250
      - 72
    * - ``u_stack``, stack buffer
-     - 1,736
-     - 1,045
+     - 1,676
+     - 1,049
    * - ``u_lin_s``, ``u_lin_l``, linearizers
-     - 1,587 and 1,656
-     - 257 and 253
+     - 1,570 and 1,661
+     - 258 and 254
    * - ``u_fusion``
-     - 351
+     - 356
      - 89
    * - ``u_product``, product stage
-     - 6,506
+     - 6,529
      - 647
    * - ``u_accum``, moment accumulator
-     - 4,893
+     - 4,873
      - 775
    * - ``u_solver``
-     - 11,687
+     - 11,629
      - 1,488
    * - ``u_cordic0``, ``u_cordic1``
-     - 1,289 and 1,192
+     - 1,288 and 1,185
      - 95 and 95
    * - ``u_unwrap``, unwrap and test
-     - 1,634
+     - 1,610
      - 403
    * - ``u_output``, phase output
-     - 802
+     - 841
      - 322
    * - ``u_regs``, register file
-     - 3,014
+     - 3,000
      - 896
    * - ``u_bridge``, APB bridge
-     - 440
+     - 433
      - 192
    * - ``u_pass``, pass-through
-     - 1,079
+     - 1,065
      - 288
    * - reset synchronizers, scan-output gates
-     - 26
+     - 24
      - 12
-   * - clock tree
-     - 1,134
-     - 1,134
+   * - clock tree, memory clock taps included
+     - 1,169
+     - 1,169
 
 The rule by loads places the logic between two units with the unit that reads its result, so the borders between
 units are only as exact as that rule. Logic shared by several units goes to the one with the most loads.
 
 .. figure:: final_units.png
 
-   The final layout of run 8, standard cells by unit (``make picture-units``).
+   The final layout of run 12, standard cells by unit (``make picture-units``).
 
 Power grid corner
 -----------------
@@ -107,47 +108,46 @@ the north-west corner of ``u_lin_s.table``, with the channel between them. The M
 and stop at the macros' halo. The TopMetal1 straps, which are also the block's supply pins, run north to south in
 VDD and VSS pairs every 50.4 um, and reach the rails through stacks of Via1 to TopVia1. Over each macro the Metal5
 straps cross its Metal4 supply pins (VDD!, VDDARRAY! and VSS!) with Via4 arrays, and meet TopMetal1 through TopVia1.
-In this window of the run 8 layout the picture counts 83 rail stacks, 286 Via4 arrays and 66 TopVia1 arrays.
+In this window of the run 12 layout the picture counts 83 rail stacks, 286 Via4 arrays and 66 TopVia1 arrays.
 
 .. figure:: final_grid_corner.png
 
-   The power grid of the final layout of run 8 at the south-west corner of ``u_stack.bank_t1s``
+   The power grid of the final layout of run 12 at the south-west corner of ``u_stack.bank_t1s``
    (``make picture-grid``).
 
 Global route congestion
 -----------------------
 
-The heat map comes from the gcell grid that the global route stage of run 8 left in its database (``5_1_grt.odb``):
+The heat map comes from the gcell grid that the global route stage of run 12 left in its database (``5_1_grt.odb``):
 247 x 154 gcells of 7.2 um, with each routing layer's track capacity and usage. The router counts as used not only the
 tracks taken by wires, but also those held back by the layer reserves of ``flow/routing_layers.tcl`` and those blocked
 by macros, pins and the power grid, so an empty gcell reads about 50% and a macro, which blocks Metal1 to Metal4, 95%
 or more over nearly all of its area. The picture sums the horizontal layers and the vertical layers of a gcell apart
 and shows the worse of the two ratios. Red marks a gcell with no free track left in that direction.
 
-.. list-table:: Gcells by usage, run 8
+.. list-table:: Gcells by usage, run 12
    :header-rows: 1
 
    * - Usage
      - Gcells
    * - 50 to 60%
-     - 5,168
+     - 5,087
    * - 60 to 70%
-     - 9,709
+     - 9,895
    * - 70 to 80%
-     - 9,670
+     - 9,699
    * - 80 to 90%
-     - 4,618
+     - 4,478
    * - 90 to 100%
-     - 3,652
+     - 3,630
    * - 100%, no free track
-     - 5,221, of which 388 are centred outside the macros
+     - 5,249, of which 393 are centred outside the macros
 
 The full gcells outside the macros lie along the macro edges and under the TopMetal1 straps, and away from the
-macros most of them lie in the south-west by the register file, where the route record of run 8 found its one Metal2
-edge over the layer reserve. The map does not
-tell the wires from the reserves, and a layer that is full can hide under free tracks of the other layers of its
+macros most of them lie in the south-west by the register file, where the global route of run 12 left its one gcell edge
+over the layer reserve. The map does not tell the wires from the reserves, and a layer that is full can hide under free tracks of the other layers of its
 direction; maps per layer were not drawn.
 
 .. figure:: final_congestion.png
 
-   Usage over capacity per gcell of the global route of run 8 (``make picture-congestion``).
+   Usage over capacity per gcell of the global route of run 12 (``make picture-congestion``).
