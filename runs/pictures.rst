@@ -144,8 +144,7 @@ and shows the worse of the two ratios. Red marks a gcell with no free track left
      - 5,249, of which 393 are centred outside the macros
 
 The full gcells outside the macros lie along the macro edges and under the TopMetal1 straps, and away from the
-macros most of them lie in the south-west by the register file, where the global route of run 12 left its one gcell edge
-over the layer reserve. The map does not tell the wires from the reserves, and a layer that is full can hide under free tracks of the other layers of its
+macros most of them lie in the south-west by the register file. The map does not tell the wires from the reserves, and a layer that is full can hide under free tracks of the other layers of its
 direction; maps per layer were not drawn.
 
 .. figure:: final_congestion.png
