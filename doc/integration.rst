@@ -4,8 +4,8 @@ Integration notes
 ``depth_engine`` is handed over as a hard macro with its GDS, LEF abstract, Liberty timing models at the slow
 (1.08 V, 125 C) and fast (1.32 V, -40 C) corners for the functional and the shift mode, the final netlist, SPEF at
 both corners and the SDC of each mode. These notes give what the chip level must provide and respect. Ports and
-registers are specified in the interface document. Figures are those of the layout of run 8 and of its views as
-the run record Views read back gives them.
+registers are specified in the interface document. Figures are those of release 1.0 (run 13, commit 01f691e),
+whose layout is the one of the close-out sign-off (run 12), and of the views that the release built.
 
 Placement and routing
 ---------------------
@@ -85,19 +85,19 @@ without cell delays.
      - Current per rail (power over supply)
      - Run
    * - typical (1.2 V, 25 C)
-     - 24.3 mW
-     - 20.2 mA
-     - runs 9 and 10
+     - 23.5 mW
+     - 19.6 mA
+     - run 12
    * - slow (1.08 V, 125 C)
-     - 20.4 mW
-     - 18.9 mA
-     - static drop run on the layout of run 8
+     - 19.7 mW
+     - 18.2 mA
+     - power and drop at the slow corner on the layout of run 12
 
 The block's static drop was measured with the chip grid that the specification assumes (Power grid): TopMetal2
 straps 15 um wide running west to east, with VDD centred at y = 75.6 + 100.8k um and VSS at y = 25.2 + 100.8k um in
-the block's coordinates, for R0 and MY alike. Each net is fed at its 385 crossings (35 TopMetal1 straps, 11 chip
-straps), held at the ideal supply. The run record "Static drop and density of the layout of run 8" gives the
-figures.
+the block's coordinates. Each net is fed at its 385 crossings (35 TopMetal1 straps, 11 chip straps), held at the
+ideal supply. The typical figures are those of the sign-off run 12 (run record Close-out sign-off), and the slow
+ones come from the same layout with the power corner set to slow.
 
 .. list-table::
    :header-rows: 1
@@ -107,17 +107,18 @@ figures.
      - Block's drop, slow corner
      - Chip grid's allowance
    * - VDD
-     - 0.064% (0.765 mV)
-     - 0.069% (0.742 mV)
-     - 2.93% (35.1 mV at 1.2 V, 31.6 mV at 1.08 V)
+     - 0.137% (1.64 mV)
+     - 0.148% (1.59 mV)
+     - 2.85% (34.2 mV at 1.2 V, 30.8 mV at 1.08 V)
    * - VSS
-     - 0.064% (0.762 mV)
-     - 0.064% (0.695 mV)
-     - 2.93% (35.1 mV at 1.2 V, 31.6 mV at 1.08 V)
+     - 0.094% (1.12 mV)
+     - 0.101% (1.09 mV)
+     - 2.85% (34.2 mV at 1.2 V, 30.8 mV at 1.08 V)
 
 The drops of the block and the chip grid add, so the limit of 3% per rail is shared between them. The block's share
-is rounded up to 0.07% on each rail, and the chip grid must hold every crossing within 2.93% of the supply while the
-block draws the currents above. That allowance covers the whole path from the chip's supply pads to the TopMetal1
+is rounded up to 0.15% on each rail, and the chip grid must hold every crossing within 2.85% of the supply while the
+block draws the currents above. The largest drop of the block lies at the memory clock tap buffers by the ``clk``
+pin in the south-west corner, 61 um south of the nearest VDD strap of the assumed grid. That allowance covers the whole path from the chip's supply pads to the TopMetal1
 straps, the TopVia2 cuts included (a 2.2 by 15 um crossing holds one column of seven). A chip grid with straps
 further apart than 100.8 um on a net, or one that leaves a TopMetal1 strap uncrossed, falls outside this feed model,
 and the block's drop must then be measured again at that grid's crossings.
@@ -130,9 +131,9 @@ Activ, and metal fill on Metal1 to TopMetal1 (datatype 22). It meets every rule 
 globally and in every 800 um window, so the chip's fill must keep out of the macro on those layers. The kit's
 TopMetal2 density rule (TM2.c, at least 25% of the chip) can only be met at chip level, because the block draws
 nothing on TopMetal2. Over the macro the assumed chip grid covers 29.8% of the layer, and the chip's own TopMetal2
-fill must keep the chip-wide figure between 25% and 70%. The run record "Static drop and density of the layout of
-run 8" (Fill) gives the figures of each layer. Its Activ density is 35.26% against the minimum of 35%, so the chip
-cannot count on the macro to make up a shortfall of Activ elsewhere.
+fill must keep the chip-wide figure between 25% and 70%. On the layout of run 12 the own check ``density`` read
+Activ 35.29%, GatPoly 21.23%, Metal1 to Metal5 38.2 to 43.2% and TopMetal1 34.8%. With Activ 0.29 points over its
+minimum of 35%, the chip cannot count on the macro to make up a shortfall of Activ elsewhere.
 
 Clocks
 ------
@@ -155,24 +156,24 @@ at the clock pin:
      - Mean register arrival, budget reference (ns)
    * - slow
      - ``clk``
-     - 0.771 (a memory clock pin)
-     - 1.862
-     - 1.764
+     - 0.453 (a memory clock pin)
+     - 1.999
+     - 1.874
    * - slow
      - ``pclk``
-     - 0.491
-     - 0.528
      - 0.508
+     - 0.582
+     - 0.548
    * - fast
      - ``clk``
-     - 0.325 (a memory clock pin)
-     - 0.787
-     - 0.745
+     - 0.221 (a memory clock pin)
+     - 0.845
+     - 0.781
    * - fast
      - ``pclk``
-     - 0.223
-     - 0.241
      - 0.232
+     - 0.280
+     - 0.256
 
 The memory clock pins are tapped ahead of the register tree on purpose. The chip's clock tree must clock its
 registers on the block's interfaces at the mean register arrival after the edge at the block's pin, so that the
@@ -181,9 +182,10 @@ out) apply as they stand. The chip's own timing of those paths then uses the vie
 
 The views' setup and hold times contain the block's 5% on-chip variation. Their clock-to-output delays do not: the
 chip applies its 5% cell-delay derate to the block's instance as to its own cells, and no check derate. Timed that
-way, with ``sg13g2_buf_4`` drivers and 20 fF loads, the views agree with flat timing of the block within 16 ps on
-the functional ports and within 28 ps on ``scan_in[0]``, whose pin feeds 173 fF of wire. An instance derate of
-1.0 made the outputs 45 to 140 ps optimistic at the slow corner.
+way, with ``sg13g2_buf_4`` drivers and 20 fF loads, the views agree with flat timing of the block within 8 ps on
+the functional ports and within 41 ps on ``scan_in[0]``, whose pin feeds a long wire to its input buffer. With an
+ideal 0.1 ns ramp at every input they agree within 7 ps (``make views-check`` in run 13). An instance derate of
+1.0 made the outputs 45 to 140 ps optimistic at the slow corner, in a trial on the views of run 8.
 
 Resets
 ------
@@ -197,10 +199,10 @@ software must load them again before it sets the run bit. ``presetn`` alone leav
 registers as they are.
 
 The block's SDC bounds each reset's assertion to 7.27 ns from its pin, with clock latency ignored. Inside the
-block ``rst_n`` takes 0.583 ns (slow) and 0.223 ns (fast), and ``presetn`` 0.435 and 0.168 ns, so the chip must
-bring the reset to the pin within the rest. The views carry each reset as a setup arc to its clock that includes
-the clock tree, so a delay bound with clock latency ignored on the chip reads them 1.65 ns (slow) optimistic: time
-the reset nets to the pin on the chip instead. The reset inputs have no hold arc.
+block ``rst_n`` took 0.583 ns (slow) and 0.223 ns (fast), and ``presetn`` 0.435 and 0.168 ns, on the layout of
+run 8, so the chip must bring the reset to the pin within the rest. The views carry each reset as a setup arc to
+its clock that includes the clock tree, so a delay bound with clock latency ignored on the chip reads them 1.74 ns
+(slow, run 13) optimistic: time the reset nets to the pin on the chip instead. The reset inputs have no hold arc.
 
 Test
 ----
