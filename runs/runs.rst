@@ -144,3 +144,14 @@ layout. Area is standard cells and macros, with every flop a scan flop.
      - 0
      - 1,035,040
      - Close-out sign-off
+   * - 13
+     - 01f691e, clean checkout
+     - ``make release SIGNOFF_ARGS=--release``: SIGNOFF PASS with the release bars, own checks PASS, views read back,
+       hand-off folder written; release 1.0
+     - +0.949
+     - 0
+     - +0.081
+     - 1
+     - 0
+     - 1,035,040
+     - Release 1.0

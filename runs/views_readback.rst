@@ -351,3 +351,24 @@ The views' minimum period and pulse widths (``clk`` 6.670 ns slow and 2.877 ns f
 1.408 ns) and their clock tree figures are not compared with the flat timing. Capture (``scan_en`` low,
 ``test_mode`` high) is not a constrained mode and has no view. The check on the abstract does not test that the
 raw frame bus pins lie at the height of the stack rows, since the abstract holds no macro positions.
+
+Release 1.0
+-----------
+
+``make release`` (run 13, commit 01f691e) read the views of the release layout back in the same way. Every
+comparison passed, and so did the check on the abstract::
+
+    views check slow func driver: PASS, worst -41.0 ps at scan_in[0] setup (tolerance 50 ps)
+    views check slow func ramp: PASS, worst -4.0 ps at raw_out[138] hold (tolerance 10 ps)
+    views check slow shift driver: PASS, worst -41.0 ps at scan_in[0] setup (tolerance 50 ps)
+    views check slow shift ramp: PASS, worst +7.0 ps at scan_out[0] hold (tolerance 10 ps)
+    views check fast func driver: PASS, worst -23.9 ps at scan_in[0] setup (tolerance 50 ps)
+    views check fast func ramp: PASS, worst -2.2 ps at apb_psel setup (tolerance 10 ps)
+    views check fast shift driver: PASS, worst -23.9 ps at scan_in[0] setup (tolerance 50 ps)
+    views check fast shift ramp: PASS, worst -2.2 ps at apb_psel setup (tolerance 10 ps)
+    lef: PASS, 494 signal pins, 1781.28 x 1115.1 um, 4 timing views, 0 faults
+
+With driving cells the functional ports agree within 8 ps at the slow corner and 6 ps at the fast one. The
+differences over 10 ps are all at ``scan_in[0]`` (41 ps at the slow corner, 24 ps at the fast one), for the cause
+given above: the driving cell sees the view's pin capacitance instead of the long wire from the pin at the south
+edge to its input buffer. With an ideal ramp every port agrees within 7 ps.
