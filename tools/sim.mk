@@ -10,6 +10,7 @@ SIM_TOP := depth_engine
 SIM_DIR ?= build/sim
 SIM_TIMEOUT ?= 300
 SIM_THREADS ?= 4
+SIM_BENCH_DIR ?= tb
 SIM_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 SIM_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -47,8 +48,8 @@ XCHECK_NAME = xcheck_$(if $(NETLIST),$(subst /,_,$(basename $(NETLIST))),rtl)
 
 .PHONY: xcheck
 xcheck:
-	$(call sim_run,$(XCHECK_NAME)_apb_first,tb/reset_xcheck_tb.sv,$(XCHECK_DESIGN) $(SIM_SRAM_MODELS) $(SIM_CELL_MODELS),+order=apb_first)
-	$(call sim_run,$(XCHECK_NAME)_core_first,tb/reset_xcheck_tb.sv,$(XCHECK_DESIGN) $(SIM_SRAM_MODELS) $(SIM_CELL_MODELS),+order=core_first)
+	$(call sim_run,$(XCHECK_NAME)_apb_first,$(SIM_BENCH_DIR)/reset_xcheck_tb.sv,$(XCHECK_DESIGN) $(SIM_SRAM_MODELS) $(SIM_CELL_MODELS),+order=apb_first)
+	$(call sim_run,$(XCHECK_NAME)_core_first,$(SIM_BENCH_DIR)/reset_xcheck_tb.sv,$(XCHECK_DESIGN) $(SIM_SRAM_MODELS) $(SIM_CELL_MODELS),+order=core_first)
 	@echo "$(XCHECK_NAME): PASS"
 
 # scan-flush: the chains' lengths come from the bench; their sum has to equal the number of scan flops in the
@@ -64,7 +65,7 @@ SCAN_NAME = scan_flush_$(subst /,_,$(basename $(SCAN_NETLIST)))
 
 .PHONY: scan-flush
 scan-flush:
-	$(call sim_run,$(SCAN_NAME),tb/scan_flush_tb.sv,$(SCAN_NETLIST) $(SIM_SRAM_MODELS) $(SIM_CELL_MODELS),+max_length=$(SCAN_MAX_LENGTH) +check_bits=$(SCAN_CHECK_BITS))
+	$(call sim_run,$(SCAN_NAME),$(SIM_BENCH_DIR)/scan_flush_tb.sv,$(SCAN_NETLIST) $(SIM_SRAM_MODELS) $(SIM_CELL_MODELS),+max_length=$(SCAN_MAX_LENGTH) +check_bits=$(SCAN_CHECK_BITS))
 	@log=$(SIM_DIR)/$(SCAN_NAME).log; \
 	lengths=$$(sed -n 's/^chain \([0-9]*\) length \([0-9]*\): .*/\1 \2/p' $$log); \
 	total=$$(echo "$$lengths" | awk '{s += $$2} END {print s + 0}'); \
