@@ -312,7 +312,7 @@ check-lef:
 # digests; it is written only while the layout is the one of the last whole sign-off run and every view is
 # newer than the database it came from
 HANDOFF_DIR := build/handoff
-SIGNOFF_REPORT ?= build/signoff/$(TOP)/report.json
+SIGNOFF_REPORT ?= $(SIGNOFF_OUT)/report.json
 SIGNOFF_DEF ?= $(FINAL_DIR)/$(TOP).def
 SIGNOFF_GDS ?= $(FINAL_DIR)/$(TOP).gds
 VIEW_FILES := $(TOP).lef $(foreach mode,func shift,$(foreach corner,slow fast,$(VIEW_PREFIX_$(mode))_$(corner).lib)) \
@@ -345,26 +345,41 @@ OWN_TIMEOUT ?= 3600
 FINAL_NETLIST := $(FLOW_RESULTS:$(CURDIR)/%=%)/6_final.v
 OWN_THREADS ?= 8
 OWN_PENDING ?= signoff/pending
+OWN_PREFIX ?=
 LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 # The timing checks read the parasitics that the command extracted from the same layout in the same run, one
 # file a corner, so the command has to run first. Its report must list the DEF, or they belong to another layout.
-SIGNOFF_OUT := build/signoff/$(TOP)
+SIGNOFF_OUT ?= build/signoff/$(TOP)
 SIGNOFF_REPORT ?= $(SIGNOFF_OUT)/report.json
 SIGNOFF_SLOW_SPEF ?= $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
 SIGNOFF_FAST_SPEF ?= $(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef
 
 .PHONY: signoff own-checks $(addprefix own-,$(OWN_CHECKS))
 signoff: final
+	@status=0; \
+	sha256sum -c $(RELEASE_DIGEST) || { echo "signoff: the final DEF is not release 1.0's"; status=1; }; \
+	$(MAKE) --no-print-directory signoff-level || status=1; \
+	$(MAKE) --no-print-directory eco || { echo "signoff: the ECO of release 1.1 failed"; status=1; }; \
+	$(MAKE) --no-print-directory signoff-level $(ECO_LEVEL) || status=1; \
+	grep -h '^signoff' $(OWN_DIR)/verdict.log $(ECO_OWN_DIR)/verdict.log 2>/dev/null; \
+	if [ $$status -ne 0 ]; then echo "signoff: FAIL"; fi; \
+	exit $$status
+
+# one level: the command on its configuration, then the own checks on the same layout
+SIGNOFF_CONFIG ?= signoff/$(TOP).toml
+.PHONY: signoff-level
+signoff-level:
 	mkdir -p $(OWN_DIR)
 	python3 scripts/supply_feeds.py --def $(FINAL_DIR)/$(TOP).def --out $(FEEDS) --check
-	signoff run signoff/$(TOP).toml $(SIGNOFF_ARGS) 2>&1 | tee $(OWN_DIR)/signoff.log || true
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) 2>&1 | tee $(OWN_DIR)/signoff.log || true
 	$(MAKE) --no-print-directory own-checks 2>&1 | tee $(OWN_DIR)/own_checks.log || true
 	@command=$$(tail -1 $(OWN_DIR)/signoff.log | awk '$$1 == "SIGNOFF" { print $$2 }'); \
 	own=$$(sed -n 's/^own checks: \([A-Z]*\).*/\1/p' $(OWN_DIR)/own_checks.log); \
 	case "$$command:$$own" in PASS:PASS) verdict=PASS ;; PASS:OPEN | OPEN:PASS | OPEN:OPEN) verdict=OPEN ;; \
 		*) verdict=FAIL ;; esac; \
-	echo "signoff: $$verdict, the command $${command:-gave no verdict}, the own checks $${own:-gave no verdict}"; \
+	echo "signoff $(notdir $(SIGNOFF_OUT)): $$verdict, the command $${command:-gave no verdict}, the own checks $${own:-gave no verdict}" \
+		| tee $(OWN_DIR)/verdict.log; \
 	test $$verdict != FAIL
 
 own-checks:
@@ -375,7 +390,7 @@ own-checks:
 		log=$(OWN_DIR)/$$check.log; \
 		timeout $(OWN_TIMEOUT) $(MAKE) --no-print-directory own-$$check > $$log 2>&1; result=$$?; \
 		line=$$(grep -E ': (PASS|FAIL)' $$log | tail -1); \
-		listed=$$(grep -cE "^$$check[[:space:]]" $(OWN_PENDING)); \
+		listed=$$(grep -cE "^$(OWN_PREFIX)$$check[[:space:]]" $(OWN_PENDING)); \
 		passed=0; if [ $$result -eq 0 ] && echo "$$line" | grep -q ': PASS'; then passed=1; fi; \
 		if [ $$result -eq 124 ]; then line="time-out after $(OWN_TIMEOUT) s"; fi; \
 		if [ $$passed -eq 1 ] && [ $$listed -eq 0 ]; then verdict=PASS; \
@@ -422,3 +437,61 @@ own-clock-tree:
 		--fast-lib $(FAST_LIBERTY) --def $(FINAL_DIR)/$(TOP).def --sdc $(FLOW_SDC) --slow-spef $(SIGNOFF_SLOW_SPEF) \
 		--fast-spef $(SIGNOFF_FAST_SPEF) --signoff-report $(SIGNOFF_REPORT) --threads $(OWN_THREADS) \
 		--work $(OWN_DIR)/clock_tree
+
+# Release 1.1 adds the invalid-word count as a functional ECO on the routed database of release 1.0, whose
+# sources stay as released. The patch in eco/ is applied to a copy of them under build/, the copy is synthesized,
+# and the cells that its netlist adds are put into a copy of the routed database in a flow variant of its own.
+RELEASE_DIGEST := signoff/release_1_0.sha256
+ECO_PATCH := eco/invalid_count.patch
+ECO_DIR := build/eco1
+ECO_SOURCE := $(ECO_DIR)/source
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_CELLS := $(ECO_DIR)/patch/cells.txt
+ECO_FINAL := $(ECO_DIR)/final
+ECO_VARIANT := eco1
+ECO_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/$(TOP)/$(ECO_VARIANT)
+ECO_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/$(TOP)/$(ECO_VARIANT)
+ECO_LOGS := $(FLOW_WORK)/logs/ihp-sg13g2/$(TOP)/$(ECO_VARIANT)
+ECO_OWN_DIR := build/own_checks_eco1
+RELEASED_SOURCES := rtl tb model tests constraints design.json
+eco_design_files = $$(python3 -c 'import json; print(" ".join(json.load(open("$(ECO_SOURCE)/design.json"))["files"]))')
+
+.PHONY: eco-source eco-synth eco-patch eco
+eco-source:
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	cp -r $(RELEASED_SOURCES) $(ECO_SOURCE)/
+	patch -p1 -s --no-backup-if-mismatch -d $(ECO_SOURCE) < $(ECO_PATCH)
+	python3 scripts/eco_source.py --source $(ECO_SOURCE)
+
+eco-synth: eco-source
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(eco_design_files)"
+
+# the new cells and their sources in the routed database
+eco-patch: eco-synth | $(SYNTH_NETLIST)
+	mkdir -p $(dir $(ECO_CELLS))
+	python3 scripts/eco_patch.py --released $(SYNTH_NETLIST) --patched $(ECO_SYNTH_DIR)/$(TOP).v \
+		--database $(FLOW_RESULTS)/6_final.v --lef $(FLOW_LEFS) --out $(ECO_CELLS)
+
+# The flow's fill cell step of the variant loads the release's routed database and sources the ECO script ahead
+# of its fill cells; metal fill, the final report and the GDS follow as for release 1.0.
+ECO_FLOW_MAKE = $(FLOW_MAKE) FLOW_VARIANT=$(ECO_VARIANT) PRE_FILLCELL_TCL=$(CURDIR)/eco/invalid_count.tcl \
+	ECO_CELLS=$(CURDIR)/$(ECO_CELLS) ECO_SCAN_REPORT=$(FLOW_REPORTS)/scan_chains.rpt
+
+eco: final eco-patch
+	rm -rf $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS) $(ECO_FINAL)
+	mkdir -p $(ECO_RESULTS) $(ECO_FINAL)
+	cp $(FLOW_RESULTS)/5_route.odb $(ECO_RESULTS)/5_2_route.odb
+	cp $(FLOW_RESULTS)/5_1_grt.sdc $(ECO_RESULTS)/5_1_grt.sdc
+	$(ECO_FLOW_MAKE) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+	cp $(ECO_RESULTS)/6_final.def $(ECO_FINAL)/$(TOP).def
+	cp $(ECO_RESULTS)/6_final.gds $(ECO_FINAL)/$(TOP).gds
+	cp $(ECO_RESULTS)/6_final.v $(ECO_FINAL)/$(TOP).v
+	cat $(ECO_REPORTS)/eco_invalid_count.rpt
+	grep -E '^(corner|router check|antenna check)' $(ECO_REPORTS)/6_final_timing.rpt
+
+# the ECO's level of sign-off: its configuration, layout, netlist, stitch report, parasitics and own checks
+ECO_LEVEL = SIGNOFF_CONFIG=signoff/$(TOP)_eco1.toml SIGNOFF_OUT=build/signoff/$(TOP)-eco1 \
+	SIGNOFF_REPORT=build/signoff/$(TOP)-eco1/report.json FINAL_DIR=$(ECO_FINAL) FLOW_RESULTS=$(ECO_RESULTS) \
+	FLOW_REPORTS=$(ECO_REPORTS) FINAL_NETLIST=$(ECO_RESULTS:$(CURDIR)/%=%)/6_final.v OWN_DIR=$(ECO_OWN_DIR) \
+	OWN_PREFIX=$(TOP)-eco1. SIM_BENCH_DIR=$(ECO_SOURCE)/tb

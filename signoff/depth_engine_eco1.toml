@@ -1,0 +1,24 @@
+include = ["signoff/depth_engine.limits.toml", "signoff/depth_engine.feeds.toml", "signoff/depth_engine.common.toml"]
+name = "depth_engine-eco1"
+
+# the patched copy of the released sources, relocated under build/ by make eco-source
+design = "build/eco1/source/design.json"
+
+[files]
+synth = "build/eco1/synth/depth_engine.v"
+def = "build/eco1/final/depth_engine.def"
+gds = "build/eco1/final/depth_engine.gds"
+
+# The ECO adds cells in free sites of the release 1.0 routed database and moves or removes none. Fill and decap
+# cells are not compared, so no exception is needed for the ones that the new cells replace.
+[frozen]
+start = "build/final/depth_engine.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
