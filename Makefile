@@ -114,6 +114,9 @@ picture: place
 .PHONY: ci
 ci:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage --out build/signoff/ci
+	$(MAKE) --no-print-directory eco-source
+	signoff run signoff/$(TOP)_eco1.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_eco1
+	$(MAKE) --no-print-directory bench-runs BENCH_CONFIG=signoff/$(TOP)_eco1.toml SIM_DIR=build/sim_eco1
 	$(MAKE) --no-print-directory xcheck
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory place
@@ -186,6 +189,10 @@ define timing_view
 endef
 
 views: final
+	$(MAKE) --no-print-directory view-files
+
+.PHONY: view-files
+view-files:
 	mkdir -p $(VIEW_WORK)
 	$(VIEW_ENV) TECH_LEF=$(PLATFORM_LEF)/sg13g2_tech.lef RCX_RULES=$(EXTRACTION_RULES) \
 		VIEW_SPEF=$(VIEW_WORK)/$(TOP)_nominal.spef VIEW_LEF=$(FINAL_DIR)/$(TOP).lef \
@@ -335,6 +342,9 @@ release: views signoff
 	$(MAKE) --no-print-directory views-check check-lef
 	grep -E '^loop-slack PASS' $(OWN_DIR)/own_checks.log || { echo "release: the loop check did not pass"; exit 1; }
 	$(MAKE) --no-print-directory handoff
+	$(MAKE) --no-print-directory view-files views-check check-lef $(ECO_LEVEL) $(ECO_VIEWS)
+	grep -E '^loop-slack PASS' $(ECO_OWN_DIR)/own_checks.log || { echo "release: the loop check of release 1.1 did not pass"; exit 1; }
+	$(MAKE) --no-print-directory handoff $(ECO_LEVEL) $(ECO_VIEWS)
 
 # sign-off of the final layout: the sign-off command on every group in both modes, then the project's own checks
 # on the same layout, netlist and parasitics. Every own check runs even after a miss. A miss passes only while
@@ -415,6 +425,10 @@ own-scan-flush:
 own-xcheck:
 	$(MAKE) --no-print-directory xcheck NETLIST=$(FINAL_NETLIST)
 
+# the configuration's extra bench runs, which the command's bench check does not run
+own-extra-bench:
+	$(MAKE) --no-print-directory bench-runs BENCH_CONFIG=$(SIGNOFF_CONFIG)
+
 own-utilization:
 	$(OPENROAD_PYTHON) scripts/utilization.py --lef $(FLOW_LEFS) --def $(FINAL_DIR)/$(TOP).def
 
@@ -494,4 +508,7 @@ eco: final eco-patch
 ECO_LEVEL = SIGNOFF_CONFIG=signoff/$(TOP)_eco1.toml SIGNOFF_OUT=build/signoff/$(TOP)-eco1 \
 	SIGNOFF_REPORT=build/signoff/$(TOP)-eco1/report.json FINAL_DIR=$(ECO_FINAL) FLOW_RESULTS=$(ECO_RESULTS) \
 	FLOW_REPORTS=$(ECO_REPORTS) FINAL_NETLIST=$(ECO_RESULTS:$(CURDIR)/%=%)/6_final.v OWN_DIR=$(ECO_OWN_DIR) \
-	OWN_PREFIX=$(TOP)-eco1. SIM_BENCH_DIR=$(ECO_SOURCE)/tb
+	OWN_PREFIX=$(TOP)-eco1. SIM_BENCH_DIR=$(ECO_SOURCE)/tb SIM_DIR=build/sim_eco1 \
+	OWN_CHECKS="$(OWN_CHECKS) extra-bench"
+ECO_VIEWS = VIEW_WORK=build/views_eco1 CHECK_DIR=build/views_check_eco1 CHECK_VIEWS=$(ECO_FINAL) \
+	HANDOFF_DIR=build/handoff_eco1
