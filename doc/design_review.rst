@@ -130,3 +130,53 @@ specification, and the last column names the bench run (``+test=...``) or flow r
      - Both tables are undefined after any ``rst_n`` assertion and must be loaded again before the run bit is set.
      - the bench loads the tables again after every core reset. The corruption itself cannot be shown in RTL or
        gate-level simulation, and is not tested.
+
+Release 1.1
+-----------
+
+The plan for release 1.1, the invalid-word count built as a functional ECO on the release-1.0 layout, was reviewed in
+the same way against the requirements, the plan and the released design. It was one reading, which worked concrete
+cases by hand and, like the first review, ran nothing. The last column names the bench runs and the checks of the ECO's
+sign-off configuration, ``depth_engine-eco1``, that cover each finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - The count's clock gate was to hang on a new leaf buffer off the level above it in the ``clk`` tree. The tree
+       has 904 inverters among 1,163 cells, so that net can carry the inverted clock. The 16 flops would then capture
+       on the falling edge, and half the period less the 3.3 ns input budget and 0.22 ns uncertainty leaves 0.115 ns
+       for the path from ``m_axis_tready``. Under one of the register file's 48 clock gates, the count would advance
+       only while that group is enabled, and invalid words would be missed without an error.
+     - high
+     - The gate taps an ungated net of the ``clk`` tree in true polarity whose driver has a free pin, by the rule
+       that taps the memories. 613 of the 865 leaf drivers have one.
+     - the equivalence check of ``depth_engine-eco1`` (each register's clock source and edge), and ``count_burst``:
+       reads back to back at full rate with every pixel invalid, the sum of the reads equal to the words sent
+   * - E2
+     - One gate driving the 16 scan-flop clock pins carries 47 fF before wire, a slew of about 0.20 ns against the
+       150 ps limit at the typical corner, and a fanout of 16 against 8. The ECO's repair does not rebuild clock nets.
+     - medium
+     - Two leaf drivers of 8 flops each under the gate.
+     - the electrical and clock checks of ``depth_engine-eco1`` and the own clock-tree check, on the database after
+       the ECO
+   * - E3
+     - A read followed by a clearing write loses words. From the read's reply edge to the write's effect take at least
+       7.27 + 120 + 29.1 = 156 ns, about 21 cycles, in which one or two words at full rate are counted and then wiped.
+     - high
+     - A read returns the count and restarts it at the same ``clk`` edge, and a word taken at that edge counts 1 in
+       the new count. Writes have no effect.
+     - ``count_burst``, ``count_edge`` (a read at the edge of a counted word) and ``count_saturate`` (saturation
+       driven from the ports)
+   * - E4
+     - The frozen table's exception for fill and decap cells matches no change, because placement is compared on
+       logic cells only, and an exception that matches nothing fails the check.
+     - medium
+     - No exception. The ECO's goals are 0 cells moved and 0 cells removed.
+     - the frozen check of ``depth_engine-eco1``

@@ -1,8 +1,8 @@
 Depth engine interface
 ======================
 
-This document gives everything that can be seen at the ports and registers of ``depth_engine``. Formats, rounding and
-the per-pixel arithmetic are in the specification, under "Formats and arithmetic".
+This document gives everything that can be seen at the ports and registers of ``depth_engine`` in release 1.1.
+Formats, rounding and the per-pixel arithmetic are in the specification, under "Formats and arithmetic".
 
 Ports
 -----
@@ -154,7 +154,7 @@ Phase output
 ``m_axis`` is an AXI4-Stream master. A word is presented with ``m_axis_tvalid`` and held, with its ``m_axis_tdata`` and
 ``m_axis_tlast``, until a cycle in which ``m_axis_tready`` is high. Words leave in pixel order. Backpressure on
 ``m_axis`` fills the 8-word output FIFO and then holds the read side at a pixel boundary, and so in turn the sample
-input. No word is lost or repeated.
+input. No word is lost or repeated. Words taken with ``invalid`` (bit 30) set are counted in ``INVALID_COUNT``.
 
 APB
 ---
@@ -229,6 +229,11 @@ All registers are 32 bits wide. Unused bits read as zero and are ignored on writ
      - RW, config
      - 0x00000040
      - [15:0] determinant floor
+   * - 0x020
+     - ``INVALID_COUNT``
+     - RO, a read restarts it, always
+     - 0x00000000
+     - [15:0] count of invalid words, [31:16] zero
    * - 0x040 + 8k
      - ``STEP_COS[k]``
      - RW, config
@@ -265,13 +270,27 @@ All registers are 32 bits wide. Unused bits read as zero and are ignored on writ
      - undefined
      - [31:16] value, [15:0] slope of segment i, long exposure
 
-``k`` runs from 0 to 7 and ``i`` from 0 to 255. Offsets 0x08C + 16k are not decoded. The step constants reset to
-eight steps of 45 degrees: cosines 8192, 5793, 0, -5793, -8192, -5793, 0, 5793 and sines 0, 5793, 8192, 5793, 0,
--5793, -8192, -5793, with their derived terms.
+``k`` runs from 0 to 7 and ``i`` from 0 to 255. Offsets 0x08C + 16k, and every offset that the table does not list,
+are not decoded. The step constants reset to eight steps of 45 degrees: cosines 8192, 5793, 0, -5793, -8192, -5793,
+0, 5793 and sines 0, 5793, 8192, 5793, 0, -5793, -8192, -5793, with their derived terms.
 
 A step-constant write stores the clamped value at once and starts its two derived terms. The access is acknowledged
 when both are stored, so back-to-back writes never overrun them. ``BUSY`` is set from the write until the terms are
 stored.
+
+Invalid-word count
+~~~~~~~~~~~~~~~~~~
+
+``INVALID_COUNT`` counts the words taken on ``m_axis`` with ``invalid`` (bit 30) set. A word is taken at a ``clk``
+edge at which ``m_axis_tvalid`` and ``m_axis_tready`` are both high. The count stops at 0xFFFF, so that value means
+65,535 words or more.
+
+A read returns the count and restarts it at the ``clk`` edge at which the core side's reply register takes the value.
+A counted word taken at that same edge is not in the value returned and counts 1 in the new count, so every invalid
+word appears in exactly one read and none is lost between two reads. A write to 0x020 has no effect and completes
+without an error. The register is served while the engine is busy, like ``CTRL`` and ``STATUS``.
+
+The core reset clears the count. ``presetn`` alone leaves it as it is.
 
 Where requests meet
 -------------------
@@ -296,5 +315,22 @@ Where requests meet
      - the access completes with ``apb_pslverr`` after the core reset ends
    * - ``presetn`` asserted while the core performs an access
      - the core finishes the access; its acknowledge is dropped
+   * - A read of ``INVALID_COUNT`` at the ``clk`` edge at which a counted word is taken
+     - the read returns the count without that word, and the new count starts at 1
+   * - ``presetn`` asserted while the core performs a read of ``INVALID_COUNT``
+     - the core finishes the read and restarts the count, but its acknowledge is dropped, so the value is lost to
+       software
+   * - ``rst_n`` asserted during a read of ``INVALID_COUNT``
+     - the read completes with ``apb_pslverr`` after the core reset ends, as any access does, and the count is zero
+       after the reset
    * - Input side completes a tile while the read side frees the other
      - both take effect; the order of tiles is the order of completion
+
+Changes from release 1.0
+------------------------
+
+Release 1.1 adds ``INVALID_COUNT`` at offset 0x020. In release 1.0 that offset was not decoded, and every access to it
+completed with ``apb_pslverr`` and no effect. From release 1.1 on a read returns the count and a write completes
+without an error. The 16 flops of the count lengthen one ``clk`` scan chain from 747 to 763 flops, as the
+specification gives under "Clocks, resets and modes". The ports, their timing and every other register are as in
+release 1.0.

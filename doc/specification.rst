@@ -10,6 +10,9 @@ The block is one hard macro, ``depth_engine``, on IHP SG13G2, closed at 137.5 MH
 The Python reference model (``model/depth_model.py``) defines every format and rounding below. The RTL and the model
 agree bit for bit on every output word. Ports and registers are specified in the interface document.
 
+This specification describes release 1.1, which adds a count of invalid output words to release 1.0. Release 1.1 is
+built as a change to the routed layout of release 1.0, as described under "Release 1.1".
+
 Data flow
 ---------
 
@@ -54,7 +57,7 @@ carries steps ``4(j mod 2)`` to ``4(j mod 2)+3`` of frequency ``j div 2``. Lane 
      - fringe order, contrast codes, thresholds and flags
    * - Phase output
      - ``phase_output``
-     - output FIFO with slot reservation and the AXI4-Stream master
+     - output FIFO with slot reservation, the AXI4-Stream master and the invalid-word strobe
    * - Pass-through
      - ``raw_passthrough``
      - two register stages on the raw frame bus
@@ -63,7 +66,7 @@ carries steps ``4(j mod 2)`` to ``4(j mod 2)+3`` of frequency ``j div 2``. Lane 
      - APB slave in ``pclk`` and the toggle handshake to ``clk``
    * - Register file
      - ``register_file``
-     - configuration, control, status, derived step terms and the table window, in ``clk``
+     - configuration, control, status, derived step terms, the invalid-word count and the table window, in ``clk``
 
 Formats and arithmetic
 ----------------------
@@ -322,6 +325,9 @@ stalls. Words leave in pixel order on ``m_axis``, and ``m_axis_tvalid`` stays hi
 the word. With the output always ready and input always valid, one word leaves every 16 cycles (24 with two
 multipliers).
 
+For the invalid-word count, ``phase_output`` raises ``invalid_taken`` for one cycle when a word with ``invalid`` set is
+taken. It is formed from bit 30 of the port register and the handshake (``m_axis_tvalid`` and ``m_axis_tready``).
+
 Pass-through
 ~~~~~~~~~~~~
 
@@ -334,13 +340,22 @@ Busy and configuration
 
 The engine is busy while the run bit is set, while any pixel is between the stack read and the output FIFO, and while
 a derived-term computation is pending. While it is busy, a write to a configuration register and any table access
-(read or write) complete with ``apb_pslverr`` and no effect. Control and status accesses, and reads of configuration
-registers, are always served. Clearing the run bit stops the sample input at once and the read side at the next pixel
-boundary. Pixels already read complete, and the stored tiles are kept, so setting the run bit again resumes the
-stream where it stopped.
+(read or write) complete with ``apb_pslverr`` and no effect. Control, status and count accesses, and reads of
+configuration registers, are always served. Clearing the run bit stops the sample input at once and the read side at
+the next pixel boundary. Pixels already read complete, and the stored tiles are kept, so setting the run bit again
+resumes the stream where it stopped.
 
 The gamma tables are single-port macros that the linearizer reads on every pixel cycle, so they are written and read
 through the APB window only while the engine is idle.
+
+Invalid-word count
+~~~~~~~~~~~~~~~~~~
+
+``INVALID_COUNT`` is held in a 16-bit register in the register file, behind a clock gate of its own that is enabled
+by ``invalid_taken`` or by a read of 0x020. At an edge with a read, the register takes 1 if ``invalid_taken``
+is high and 0 otherwise. At any other enabled edge it adds 1 and stays at 0xFFFF once there. The read's reply takes
+the count through the existing core-side reply register, at the same edge, and the APB side receives it like any other
+read value, so the count adds no crossing.
 
 Clocks, resets and modes
 ------------------------
@@ -381,7 +396,8 @@ have no reset.
        with ``apb_pslverr`` once the core is out of reset, and a new access waits with ``apb_pready`` low.
    * - ``presetn`` alone
      - Clears the APB side of the bridge. The core side clears its handshake state. A register write that the core has
-       already taken stands, and a derived-term computation that it started completes.
+       already taken stands, and a derived-term computation that it started completes. A read of ``INVALID_COUNT``
+       that the core has already taken has restarted the count, although its value never reaches the APB side.
    * - both
      - Both of the above.
 
@@ -412,6 +428,10 @@ its test enable on ``scan_en``. Only the pass-through and the free-running contr
 Every flip-flop is a scan flip-flop, in eight chains: seven hold the ``clk`` flops, balanced within 10%, and one holds
 the ``pclk`` flops. Each ``scan_out`` leaves through an AND with ``scan_en`` (``scan_out_gate``), so it is low in
 functional mode, as in the RTL. No chain ends on a synchronizer's first stage.
+
+Release 1.0 has six ``clk`` chains of 747 flops (chains 0 to 5) and one of 748. In release 1.1 the 16 flops of the
+invalid-word count join the end of one of the 747-flop chains, ahead of its ``scan_out`` gate, which makes that chain
+763 flops long. The ``clk`` chains stay within 10% of each other.
 
 Floorplan
 ---------
@@ -532,3 +552,54 @@ Timing budgets
 
 Placed timing at the slow corner, with scan flops, clock gates, 5% derate and 0.22 ns uncertainty in, must lie within
 5% of the period (-0.36 ns) before routing begins.
+
+Release 1.1
+-----------
+
+Release 1.0 (commit 01f691e) is frozen. Its RTL, testbench, reference model, test cases, constraints and design list
+stay as released, and ``make`` still rebuilds its routed database, whose DEF digest is in the release manifest.
+Release 1.1 is a functional ECO on that database, not a new layout. Its change to the RTL, testbench, model and cases
+is one patch in ``eco/``, which ``make`` applies to a copy of the released files under ``build/``.
+
+Estimate
+~~~~~~~~
+
+The change is estimated at 16 scan flops, one clock gate, an incrementer with saturation, the read decode and 16 more
+inputs to the read multiplexer, about 150 cells and 2,000 um2 with hold cells. Release 1.0 is at 53.80% utilization
+(1,035,040 of 1,923,883 um2), which leaves 3,857 um2 below 54.00%, the upper bound of 53% within one point.
+
+ECO steps
+~~~~~~~~~
+
+The ECO is a script that works on the release-1.0 routed database:
+
+1. Synthesis of the patched copy gives the netlist of release 1.1, and with it the cells and connections of the
+   change.
+2. The new cells are placed in free sites between the register file's reply registers in the south-west and the phase
+   output in the south centre. Only fill and decap cells under them are removed, and no cell of the release-1.0
+   placement moves.
+3. The count's clock gate taps a net of the ungated ``clk`` tree that carries the clock in true polarity and whose
+   driver has a free pin below the fanout limit of 8, found by the same rule that taps the memories. The tree has
+   about 900 inverters, so a net can carry the inverted clock, and a net under one of the register file's gates runs
+   only while its group is enabled. Under the gate, two leaf drivers clock 8 of the 16 flops each.
+4. The 16 flops join the end of a ``clk`` scan chain, as described under "Clocks, resets and modes".
+5. The router routes the new and changed nets incrementally. Setup, hold, slew and capacitance are repaired on those
+   nets only. The free sites are filled again and the GDS is written.
+
+Skew and insertion of ``clk`` must stay within the project's 0.22 ns and 2.2 ns, against 0.176 ns and 1.801 ns in
+release 1.0 (run 13). The cells added, the utilization and the skew and insertion after the ECO are taken from the
+ECO's sign-off run.
+
+Sign-off
+~~~~~~~~
+
+Release 1.1 has its own sign-off configuration, ``depth_engine-eco1``, with the same locked limits as release 1.0.
+Its frozen table starts from the release-1.0 routed database and keeps the ports, pins, pin order, outline and
+placement, with no exception. Placement is compared on logic cells only, so the fill and decap cells that the ECO
+removes need none. Its own goals are 0 cells moved and 0 cells removed. Equivalence is proved against the patched
+copy's synthesis and RTL, and every own check runs on the database after the ECO. Cells placed after routing can
+break Metal1 spacing against existing wires, and Activ density is 0.29 points above its minimum, so DRC of the whole
+layout and density in every window are part of this sign-off.
+
+``make signoff`` rebuilds and signs off both release 1.0 and release 1.1. Release 1.1 hands off the views of the
+database after the ECO.
