@@ -300,17 +300,109 @@ for { set round 0 } { $round < 30 } { incr round } {
   }
 }
 
-# the flops go under the two leaf drivers by place, west half and east half
+# The count's flops stand in two columns of eight at their mean place, one column under each leaf driver, so that
+# the gated clock's leaf wires stay short. Their data wires to the reply merge gates carry no tight path.
 set flops {}
+set flop_xs {}
+set flop_ys {}
 foreach inst $added {
   if { [string match u_regs.invalid_count* [$inst getName]] } {
-    lappend flops [list [lindex [dict get $place [$inst getName]] 0] $inst]
+    lassign [dict get $place [$inst getName]] x y
+    lappend flops [list $x $y $inst]
+    lappend flop_xs $x
+    lappend flop_ys $y
   }
 }
-set flops [lsort -integer -index 0 $flops]
 if { [llength $flops] != 16 } {
   utl::error FLW 956 "eco: [llength $flops] count flops, 16 expected"
 }
+set mean_x [expr { [tcl::mathop::+ {*}$flop_xs] / 16 }]
+set mean_y [expr { [tcl::mathop::+ {*}$flop_ys] / 16 }]
+set flop_width [[[lindex $flops 0 2] getMaster] getWidth]
+set flop_area [expr { 16.0 * $flop_width * [[[lindex $flops 0 2] getMaster] getHeight] }]
+set row_pitch [[[lindex [$block getRows] 0] getSite] getHeight]
+
+# The columns go to the window nearest the flops' mean place whose rows hold room for 20 flops in runs of fill and
+# decap cells at least one flop wide, searched over the span from the reply registers to the phase output. The
+# free runs of each row are found first.
+set window_width [expr { 6 * $flop_width }]
+set window_height [expr { 10 * $row_pitch }]
+set span_x0 [expr { min($reply_x, $output_x) }]
+set span_x1 [expr { max($reply_x, $output_x) }]
+set span_y0 [expr { max(0, min($reply_y, $output_y) - 40 * $dbu) }]
+set span_y1 [expr { max($reply_y, $output_y) + 40 * $dbu }]
+set spacers [dict create]
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getType] == "CORE_SPACER" } {
+    set box [$inst getBBox]
+    if { [$box yMax] > $span_y0 - $window_height && [$box yMin] < $span_y1 + $window_height } {
+      dict lappend spacers [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+  }
+}
+set runs [dict create]
+dict for {row pieces} $spacers {
+  set merged {}
+  foreach piece [lsort -integer -index 0 $pieces] {
+    lassign $piece x0 x1
+    if { [llength $merged] > 0 && [lindex $merged end 1] == $x0 } {
+      lset merged end 1 $x1
+    } else {
+      lappend merged [list $x0 $x1]
+    }
+  }
+  dict set runs $row $merged
+}
+set best_window ""
+set best_distance ""
+for { set x $span_x0 } { $x <= $span_x1 } { incr x [expr { 10 * $dbu }] } {
+  for { set y $span_y0 } { $y <= $span_y1 } { incr y $row_pitch } {
+    set x_low [expr { $x - $window_width / 2 }]
+    set x_high [expr { $x + $window_width / 2 }]
+    set slots 0
+    dict for {row merged} $runs {
+      if { $row < $y - $window_height / 2 || $row >= $y + $window_height / 2 } {
+        continue
+      }
+      foreach run $merged {
+        set length [expr { min([lindex $run 1], $x_high) - max([lindex $run 0], $x_low) }]
+        if { $length >= $flop_width } {
+          incr slots [expr { $length / $flop_width }]
+        }
+      }
+    }
+    if { $slots < 20 } {
+      continue
+    }
+    set distance [expr { abs($x - $mean_x) + abs($y - $mean_y) }]
+    if { $best_distance == "" || $distance < $best_distance } {
+      set best_window [list $x $y $slots]
+      set best_distance $distance
+    }
+  }
+}
+if { $best_window == "" } {
+  utl::error FLW 962 "eco: no window with room for the count's flops"
+}
+lassign $best_window centre_x centre_y slots
+::eco_report [format "placement: count flops in a window at %.1f %.1f um with room for %d flops" \
+  [expr { $centre_x / double($dbu) }] [expr { $centre_y / double($dbu) }] $slots]
+set flop_window [list [expr { $centre_x - $window_width / 2 }] [expr { $centre_y - $window_height / 2 }] \
+  [expr { $centre_x + $window_width / 2 }] [expr { $centre_y + $window_height / 2 }]]
+set flops [lsort -integer -index 0 $flops]
+set columns {}
+foreach column {0 1} {
+  set members [lsort -integer -index 1 [lrange $flops [expr { 8 * $column }] [expr { 8 * $column + 7 }]]]
+  set x [expr { $centre_x + ($column - 0.5) * 1.5 * $flop_width }]
+  set row 0
+  foreach entry $members {
+    set y [expr { $centre_y + ($row - 3.5) * $row_pitch }]
+    dict set place [[lindex $entry 2] getName] [list $x $y]
+    lappend columns [list $x [lindex $entry 2]]
+    incr row
+  }
+}
+set flops $columns
 foreach index {0 1} {
   set driver [lindex $leaf_drivers $index]
   set leaf_net [[$driver findITerm X] getNet]
@@ -352,6 +444,16 @@ foreach inst $added {
     if { $type != "CORE_SPACER" } {
       continue
     }
+    set box [$other getBBox]
+    if { [$box xMax] > $x_low && [$box xMin] < $x_high && [$box yMax] > $y_low && [$box yMin] < $y_high } {
+      odb::dbInst_destroy $other
+      incr cleared
+    }
+  }
+}
+lassign $flop_window x_low y_low x_high y_high
+foreach other [$block getInsts] {
+  if { [[$other getMaster] getType] == "CORE_SPACER" } {
     set box [$other getBBox]
     if { [$box xMax] > $x_low && [$box xMin] < $x_high && [$box yMax] > $y_low && [$box yMin] < $y_high } {
       odb::dbInst_destroy $other
