@@ -307,10 +307,30 @@ the sign-off command or an own check fails, when the loop check does not pass, o
 The manifest is written only while the GDS and DEF are those that the last whole sign-off run read and every view
 is newer than the routed database it came from.
 
+Release 1.1
+-----------
+
+Release 1.1 adds the read-only register ``INVALID_COUNT`` (0x020, interface document, "Invalid-word count") by a
+functional ECO on the routed database of release 1.0. Outline, pins, pin order, ports and the placement of every
+release-1.0 cell are unchanged, so the abstract and the chip's floorplan need no change. For the chip the
+differences are:
+
+- Every flip-flop (5,335) is a scan flip-flop. The 16 flops of the count end chain 1 (``scan_in[1]`` to
+  ``scan_out[1]``), which grows from 747 to 763 flops and becomes the longest ``clk`` chain. A full load of it takes
+  763 shift cycles, 30.5 us at 25 MHz.
+- The count's clock gate taps the ``clk`` tree, and two leaf drivers clock its 16 flops.
+- The timing views, netlist, SPEF and GDS are those of the database after the ECO.
+
+``make release`` builds the hand-off of release 1.1 after that of release 1.0, from the same checkout, with the same
+checks, into ``build/handoff_eco1``.
+
 Software
 --------
 
 After reset, software loads both gamma tables (512 words), sets the exposure ratios, code limits, weights,
-frequency ratio, thresholds and, if needed, the step constants, and then sets the run bit. Configuration and table
+frequency ratio, thresholds and, if needed, the step constants, and then sets the run bit. From release 1.1 on,
+software can read ``INVALID_COUNT`` at any time. Each read returns the invalid words taken since the previous read,
+so the sum of all reads is the number of invalid words delivered, as long as fewer than 65,535 arrive between two
+reads. Configuration and table
 accesses while the engine is busy are refused with ``apb_pslverr``, so software clears the run bit and waits for
 ``BUSY`` to fall before changing any of them.

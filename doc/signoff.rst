@@ -7,6 +7,19 @@ parasitics. The design is signed off when the command gives SIGNOFF PASS and eve
 accepted, and the target ends with OPEN, only while it stands in ``signoff/pending``: under the command's key, or
 for an own check under the check's name alone. A row under which nothing fails is removed.
 
+The target signs off two levels in one call. The first is release 1.0 (``signoff/depth_engine.toml``), whose final
+DEF must have the digest in ``signoff/release_1_0.sha256``. The second is release 1.1 (``depth_engine-eco1``,
+``signoff/depth_engine_eco1.toml``): ``make eco`` applies the ECO to the routed database of release 1.0, and the
+command and the own checks then judge the layout in ``build/eco1/final``, with the command's report and parasitics in
+``build/signoff/depth_engine-eco1`` and the own checks' logs in ``build/own_checks_eco1``. An own check of the second
+level stands in ``signoff/pending`` under ``depth_engine-eco1.`` and its name. The target fails when either level
+fails or the digest differs.
+
+The second level has one own check more, ``extra-bench``. The configuration's extra bench runs (the tests of the
+invalid-word count) count for the command's coverage and mutant checks, but its bench check runs only the twelve
+runs of the design list. ``extra-bench`` runs each of them in the simulator against the patched RTL and passes when
+each ends with BENCH PASS.
+
 .. list-table::
    :header-rows: 1
 
@@ -70,7 +83,8 @@ other rule must be free of markers, and the deck's log must show that it complet
 rule of Activ, GatPoly, Metal1 to Metal5, TopMetal1 and TopMetal2, because a rule without a marker leaves no entry in
 the report.
 
-Each own check was seen to fail on a bad input: a GDS with one TopMetal2 box, a leaf clock net with 400 times its
+Each own check was seen to fail on a bad input: a count that a read restarts at 0 whatever the word taken on its
+edge (``extra-bench``, two of six runs failed), a GDS with one TopMetal2 box, a leaf clock net with 400 times its
 resistance, a cut scan chain, a flop without reset, an outline that gives 43.78%, a 5.5 ns clock for the loops, and
 the unfilled GDS of run 8 (11 density rules besides TM2.c).
 Both timing checks also fail on a missing SPEF, on a SPEF without one loaded net, and on a sign-off report of

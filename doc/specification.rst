@@ -574,15 +574,26 @@ ECO steps
 The ECO is a script that works on the release-1.0 routed database:
 
 1. Synthesis of the patched copy gives the netlist of release 1.1, and with it the cells and connections of the
-   change.
+   change: the registers that the released netlist lacks and their fan-in back to registers and ports. A gate that
+   the released netlist already has over the same sources is not copied, and its net in the routed database is used.
+   The release's reply logic is kept whole. The count joins it through one gate per bit at the reply register's
+   input, an OR of the release's reply value and the count of a read of 0x020, and the error bit is cleared by an
+   AND with the inverse of the 0x020 select. The patched register file is written the same way, with
+   ``count_read`` and ``count_selected`` kept by name, so that the ECO finds both nets in the patched netlist. The
+   equivalence check proves the result against that netlist.
 2. The new cells are placed in free sites between the register file's reply registers in the south-west and the phase
-   output in the south centre. Only fill and decap cells under them are removed, and no cell of the release-1.0
-   placement moves.
+   output in the south centre. Each merge gate starts at its reply register, and the other gates at the mean place
+   of the cells that they connect. The 16 flops stand in two columns of eight, one under each leaf driver, in the
+   window nearest their mean place whose rows have room for 20 flops in runs of fill and decap cells, so that the
+   gated clock's leaf wires stay short. Only fill and decap cells under the new cells are removed, and no cell of
+   the release-1.0 placement moves. A new load on a release net that the flow buffered joins the nearest net of
+   that buffer tree with a free pin. Decap cells go back into the cleared rows before routing.
 3. The count's clock gate taps a net of the ungated ``clk`` tree that carries the clock in true polarity and whose
    driver has a free pin below the fanout limit of 8, found by the same rule that taps the memories. The tree has
    about 900 inverters, so a net can carry the inverted clock, and a net under one of the register file's gates runs
    only while its group is enabled. Under the gate, two leaf drivers clock 8 of the 16 flops each.
-4. The 16 flops join the end of a ``clk`` scan chain, as described under "Clocks, resets and modes".
+4. The 16 flops join the end of the 747-flop ``clk`` chain whose ``scan_out`` gate lies nearest them, in the order
+   of a nearest-neighbour walk from its last flop, as described under "Clocks, resets and modes".
 5. The router routes the new and changed nets incrementally. Setup, hold, slew and capacitance are repaired on those
    nets only. The free sites are filled again and the GDS is written.
 
