@@ -512,3 +512,9 @@ ECO_LEVEL = SIGNOFF_CONFIG=signoff/$(TOP)_eco1.toml SIGNOFF_OUT=build/signoff/$(
 	OWN_CHECKS="$(OWN_CHECKS) extra-bench"
 ECO_VIEWS = VIEW_WORK=build/views_eco1 CHECK_DIR=build/views_check_eco1 CHECK_VIEWS=$(ECO_FINAL) \
 	HANDOFF_DIR=build/handoff_eco1
+
+# the ECO's region with its new cells, from the DEFs of both releases
+.PHONY: eco-picture
+eco-picture:
+	$(LAYOUT_PYTHON) scripts/picture_eco.py --lef $(FLOW_LEFS) --def $(ECO_FINAL)/$(TOP).def \
+		--release-def $(FINAL_DIR)/$(TOP).def --title "Release 1.1: cells added by the ECO" --png runs/eco1_region.png

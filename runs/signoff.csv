@@ -13,3 +13,17 @@ depth_engine,setup_slack_ns,0.949035
 depth_engine,synth_cells,33047
 depth_engine,timed_endpoints,25478
 depth_engine,wire_length_um,2.29197e+06
+depth_engine-eco1,bench_cycles_per_pixel,16
+depth_engine-eco1,cell_area_um2,654661
+depth_engine-eco1,core_area_um2,1.92388e+06
+depth_engine-eco1,die_area_um2,1.98631e+06
+depth_engine-eco1,excepted_endpoints,3080
+depth_engine-eco1,exceptions,18
+depth_engine-eco1,hold_slack_ns,0.080808
+depth_engine-eco1,max_delays_ns,7.27
+depth_engine-eco1,period_ns,7.27
+depth_engine-eco1,power_mw,23.4813
+depth_engine-eco1,setup_slack_ns,0.755614
+depth_engine-eco1,synth_cells,33147
+depth_engine-eco1,timed_endpoints,25577
+depth_engine-eco1,wire_length_um,2.30338e+06
