@@ -123,3 +123,13 @@ drew the same 50 mutants as run 10 and gave::
 
 A separate ``--only gatesim`` run on the same working tree passed all 24 items (the twelve runs on the synthesized
 and the final netlist of run 8). The other checks of the sign-off command were not run.
+
+Release 1.1
+-----------
+
+The patched copy of release 1.1 draws its mutants over the patched RTL, and its extra bench runs count for the
+check. Run 15 caught 28 of 30 and 19 of 20, as release 1.0 does. Two mutants fell in the new logic and both were
+caught: ``u_regs.invalid_count[2]`` inverted (26, by ``count_edge``) and ``~access_write`` of ``count_read`` stuck at
+1 (102, a control mutant, by ``count_busy``). The survivors are the three above, numbered 12, 34 and 98 in that draw. The record
+"Release 1.1: the invalid-word count by a functional ECO" gives the hand-made mutants of the new logic and the runs
+that catch them.

@@ -5,7 +5,9 @@ Release 1.0 of ``depth_engine`` is commit 01f691e. It was cloned into an empty f
 SIGNOFF_ARGS=--release`` ran there with an empty home folder (run 13): synthesis, the layout to the filled GDS, the
 hand-off views, the whole sign-off command with its release bars, every own check, the read-back of the views,
 the check on the abstract, the loop check and the hand-off folder. It took 32 minutes. The final DEF is byte for
-byte the one of run 12, and every figure of the command but the bench's simulation time is the same.
+byte the one of run 12, and every figure of the command but the bench's simulation time is the same. Its SHA-256 is
+``5f748d1c62d6b1b5f0dfecff7e908cdbfdb29e77f17b1d48aded8c6333c7e460``, which ``signoff/release_1_0.sha256`` holds
+for ``make signoff``. Run 15 rebuilt release 1.0 from a clean checkout of 62d9115 and gave the same digest.
 
 The verdict lines::
 

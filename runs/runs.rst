@@ -7,7 +7,8 @@ of the placement, hold is the worst of both corners, and overflow is that of a t
 design (``make congestion``). From run 7 on the layout is routed, and timing is that of sign-off on the extracted
 layout with the built tree. Hold is then the worst of all corners, overflow counts the gcell edges that the flow's
 global route leaves over the layer reserve (none is short of tracks), and DRC is the router's count on the filled
-layout. Area is standard cells and macros, with every flop a scan flop.
+layout. Area is standard cells and macros, with every flop a scan flop. From run 14 on the figures are those of the
+release 1.1 ECO, and overflow is that of its incremental global route.
 
 .. list-table::
    :header-rows: 1
@@ -155,3 +156,25 @@ layout. Area is standard cells and macros, with every flop a scan flop.
      - 0
      - 1,035,040
      - Release 1.0
+   * - 14
+     - release 1.0 with the patch of 711e929, working build
+     - ECO to GDS; the command's clock, slack, electrical, frozen and equivalence checks only: clock slew 141 ps at a
+       count flop (limit 150 ps), fixed by placing the flops in two columns in a window with free runs
+     - +0.710
+     - 0
+     - +0.081
+     - 11
+     - 0
+     - 1,037,036
+     - Release 1.1 ECO
+   * - 15
+     - 62d9115, clean checkout
+     - ``make signoff SIGNOFF_ARGS=--record`` on two levels: release 1.0 with its DEF digest, then the ECO and
+       ``depth_engine-eco1``; SIGNOFF PASS and own checks PASS on both. Figures are release 1.1's
+     - +0.756
+     - 0
+     - +0.081
+     - 13
+     - 0
+     - 1,037,038
+     - Release 1.1 ECO
