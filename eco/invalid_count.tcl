@@ -1,6 +1,7 @@
 # invalid-word count on the routed release 1.0 database
 # The flow's fill cell step of the ECO variant sources this script, with the release's routed database loaded in
 # its place; the step then fills the rows. Every step below writes a database of its own.
+
 # port budgets count from the mean register arrival of the built tree, as at sign-off
 set ::clock_tree_built 1
 source $::env(CONSTRAINTS_SDC)
@@ -71,8 +72,6 @@ set changed_nets [dict create]
 # scan twins, as the flow's scan swap does.
 set patch [open $::env(ECO_CELLS) r]
 set added {}
-set clock_pins {}
-set nets [dict create]
 proc ::patch_net { ref } {
   set block [ord::get_db_block]
   lassign $ref kind first second
@@ -129,7 +128,6 @@ while { [gets $patch line] >= 0 } {
   lappend added $inst
   foreach {pin ref} $pins {
     if { [lindex $ref 0] == "clock" } {
-      lappend clock_pins [$inst findITerm $pin]
       continue
     }
     set net [::patch_net $ref]
@@ -176,7 +174,6 @@ lappend added $merge
 foreach net [list $old_error $merged] {
   dict set changed_nets [$net getName] 1
 }
-
 
 # two leaf drivers under the count's clock gate, of the buffer that drives most leaves of the clk tree
 set gate [$block findInst u_regs.u_count_gate.u_cell]
@@ -300,8 +297,8 @@ for { set round 0 } { $round < 30 } { incr round } {
   }
 }
 
-# The count's flops stand in two columns of eight at their mean place, one column under each leaf driver, so that
-# the gated clock's leaf wires stay short. Their data wires to the reply merge gates carry no tight path.
+# The count's flops stand in two columns of eight, one column under each leaf driver, so that the gated clock's
+# leaf wires stay short. Their data wires to the reply merge gates carry no tight path.
 set flops {}
 set flop_xs {}
 set flop_ys {}
@@ -319,7 +316,6 @@ if { [llength $flops] != 16 } {
 set mean_x [expr { [tcl::mathop::+ {*}$flop_xs] / 16 }]
 set mean_y [expr { [tcl::mathop::+ {*}$flop_ys] / 16 }]
 set flop_width [[[lindex $flops 0 2] getMaster] getWidth]
-set flop_area [expr { 16.0 * $flop_width * [[[lindex $flops 0 2] getMaster] getHeight] }]
 set row_pitch [[[lindex [$block getRows] 0] getSite] getHeight]
 
 # The columns go to the window nearest the flops' mean place whose rows hold room for 20 flops in runs of fill and

@@ -22,7 +22,9 @@ minutes. The verdict lines::
     extra-bench PASS: bench runs: PASS, 6 runs
     signoff depth_engine-eco1: PASS, the command PASS, the own checks PASS
 
-The ECO's DEF of run 15 is byte for byte the one of the working build that drew the picture below.
+The ECO's DEF of run 15 is byte for byte the one of the working build that drew the picture below. After run 15
+the ECO script lost three variables that it no longer read and had two comments reworded, and ``make eco`` then
+wrote the same DEF again (SHA-256 db4c76e4cf6635f9...).
 
 The ECO
 -------
