@@ -482,7 +482,7 @@ eco-synth: eco-source
 	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(eco_design_files)"
 
 # the new cells and their sources in the routed database
-eco-patch: eco-synth | $(SYNTH_NETLIST)
+eco-patch: eco-synth | $(SYNTH_NETLIST) $(FINAL_DIR)/$(TOP).def
 	mkdir -p $(dir $(ECO_CELLS))
 	python3 scripts/eco_patch.py --released $(SYNTH_NETLIST) --patched $(ECO_SYNTH_DIR)/$(TOP).v \
 		--database $(FLOW_RESULTS)/6_final.v --lef $(FLOW_LEFS) --out $(ECO_CELLS)
@@ -492,7 +492,9 @@ eco-patch: eco-synth | $(SYNTH_NETLIST)
 ECO_FLOW_MAKE = $(FLOW_MAKE) FLOW_VARIANT=$(ECO_VARIANT) PRE_FILLCELL_TCL=$(CURDIR)/eco/invalid_count.tcl \
 	ECO_CELLS=$(CURDIR)/$(ECO_CELLS) ECO_SCAN_REPORT=$(FLOW_REPORTS)/scan_chains.rpt
 
-eco: final eco-patch
+# The routed database of release 1.0 is built only where it is missing: a second call of the flow's finish merges
+# the GDS again, with a new date in its header, after sign-off has read it.
+eco: eco-patch | $(FINAL_DIR)/$(TOP).def
 	rm -rf $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS) $(ECO_FINAL)
 	mkdir -p $(ECO_RESULTS) $(ECO_FINAL)
 	cp $(FLOW_RESULTS)/5_route.odb $(ECO_RESULTS)/5_2_route.odb

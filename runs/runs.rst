@@ -178,3 +178,16 @@ release 1.1 ECO, and overflow is that of its incremental global route.
      - 0
      - 1,037,038
      - Release 1.1 ECO
+   * - 16
+     - a5d9714, clean checkout
+     - ``make release SIGNOFF_ARGS=--release``: SIGNOFF PASS with the release bars on both levels (29 and 30 checks),
+       own checks PASS, views of release 1.0 read back; the hand-off of release 1.0 failed, because ``make eco``
+       called the flow's finish again and the GDS was merged anew (a new date in its header) after sign-off had read
+       it. ``make eco`` now builds release 1.0 only where its DEF is missing
+     - +0.756
+     - 0
+     - +0.081
+     - 13
+     - 0
+     - 1,037,038
+     - Release 1.1 ECO
