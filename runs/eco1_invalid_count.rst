@@ -190,3 +190,56 @@ Not checked, and weaknesses
 - The equivalence proof against the patched synthesis passed. The command's RTL check leaves 439 compare points,
   the multipliers' product registers and two unwrap bits, to random cycles, as in release 1.0.
 - The merge gate costs the reply read path 0.19 ns of setup slack, which stays the worst path at +0.756 ns.
+
+Release run
+-----------
+
+Run 16 (``make release SIGNOFF_ARGS=--release`` on a clean checkout of a5d9714) passed sign-off with the release bars
+on both levels, but the hand-off of release 1.0 failed::
+
+    handoff: fault: build/final/depth_engine.gds is not the GDS that the sign-off run read
+
+``make eco`` depended on ``make final``, whose second call ran the flow's finish again, and the flow merged the GDS
+anew after sign-off had read it. The merged GDS carries the date of its writing in its header, so its digest
+changed. ``make eco`` now builds release 1.0 only where its DEF is missing (3fff4d4). The steps of release 1.1's
+hand-off were then run in the same build of run 16 and passed (views check, abstract check, manifest).
+
+Run 17 cloned 3fff4d4 into an empty folder and ran ``make release SIGNOFF_ARGS=--release`` with an empty home folder.
+It took 75 minutes. The verdict lines::
+
+    build/final/depth_engine.def: OK
+    SIGNOFF PASS depth_engine: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    signoff depth_engine: PASS, the command PASS, the own checks PASS
+    SIGNOFF PASS depth_engine-eco1: 30 passed; not applicable: lock, rebuilt, levels, faults
+    signoff depth_engine-eco1: PASS, the command PASS, the own checks PASS
+    views check: PASS
+    lef: PASS, 494 signal pins, 1781.28 x 1115.1 um, 4 timing views, 0 faults
+    handoff: PASS, 11 files listed in build/handoff/manifest.txt
+    views check: PASS
+    lef: PASS, 494 signal pins, 1781.28 x 1115.1 um, 4 timing views, 0 faults
+    handoff: PASS, 11 files listed in build/handoff_eco1/manifest.txt
+
+.. list-table:: Hand-off files of release 1.1 in ``build/handoff_eco1``
+   :header-rows: 1
+
+   * - File
+     - Bytes
+   * - ``depth_engine.gds``
+     - 69,311,424
+   * - ``depth_engine.v``
+     - 4,892,349
+   * - ``depth_engine.lef``
+     - 262,054
+   * - ``depth_engine_slow.lib``, ``depth_engine_fast.lib``
+     - 1,536,404 and 1,595,944
+   * - ``depth_engine_shift_slow.lib``, ``depth_engine_shift_fast.lib``
+     - 1,555,450 and 1,616,623
+   * - ``depth_engine_slow.spef``, ``depth_engine_fast.spef``
+     - 58,980,525 and 59,007,585
+   * - ``depth_engine.sdc``, ``depth_engine_shift.sdc``
+     - 215,583 and 215,600
+
+Release 1.0's manifest names its DEF by the digest of ``signoff/release_1_0.sha256``, and release 1.1's by
+db4c76e4cf6635f9..., the DEF of run 15. With
+``--release`` the command leaves the extra bench out of coverage and mutants and runs 590 of the kit's 862 DRC rules,
+leaving out the extra rules, which run 15 ran clean on the same DEF.

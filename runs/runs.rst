@@ -191,3 +191,15 @@ release 1.1 ECO, and overflow is that of its incremental global route.
      - 0
      - 1,037,038
      - Release 1.1 ECO
+   * - 17
+     - 3fff4d4, clean checkout
+     - ``make release SIGNOFF_ARGS=--release``: SIGNOFF PASS with the release bars on both levels (29 and 30 checks),
+       own checks PASS, views of both releases read back, hand-off folders of release 1.0 and release 1.1 written;
+       release 1.1
+     - +0.756
+     - 0
+     - +0.081
+     - 13
+     - 0
+     - 1,037,038
+     - Release 1.1 ECO
