@@ -22,11 +22,12 @@ SLOW_LIBERTY := $(IHP_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.li
 SYNTH_DIR ?= build/synth
 SYNTH_NETLIST ?= $(SYNTH_DIR)/$(TOP).v
 SYNTH_SDC ?= constraints/func.sdc
+SYNTH_SDC_DEPS ?= $(filter-out %_160.sdc,$(wildcard constraints/*.sdc))
 
 .PHONY: synth
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): $(RTL_FILES) $(wildcard constraints/*.sdc) tools/synth.tcl design.json
+$(SYNTH_NETLIST): $(RTL_FILES) $(SYNTH_SDC_DEPS) tools/synth.tcl design.json
 	rm -rf $(SYNTH_DIR)/stages
 	mkdir -p $(dir $@)
 	SYNTH_NETLIST=$@ SYNTH_STAGES=$(SYNTH_DIR)/stages SYNTH_SDC=$(SYNTH_SDC) \
