@@ -29,7 +29,8 @@ OPENROAD_PYTHON = $(OPENROAD) -python -exit -no_splash
 
 # the flow's own synthesis is bypassed: its netlist and SDC stand in the results folder, and the
 # canonical RTLIL that would rebuild them is marked old
-FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+FLOW_CONFIG ?= flow/config.mk
+FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) \
 	PROJECT_DIR=$(CURDIR) WORK_HOME=$(FLOW_WORK) FLOORPLAN_DIR=$(FLOORPLAN_DIR) \
 	SYNTH_NETLIST_FILES=$(CURDIR)/$(SYNTH_NETLIST) SDC_FILE=$(CURDIR)/$(FLOW_SDC) OPENROAD_EXE=$(OPENROAD_EXE) \
 	-o $(FLOW_RESULTS)/1_1_yosys_canonicalize.rtlil
@@ -38,16 +39,16 @@ $(FLOW_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST)
 	mkdir -p $(dir $@)
 	cp $< $@
 
-$(FLOW_RESULTS)/1_2_yosys.sdc: $(wildcard constraints/*.sdc)
+$(FLOW_RESULTS)/1_2_yosys.sdc: $(SYNTH_SDC_DEPS)
 	mkdir -p $(dir $@)
 	echo "source $(CURDIR)/$(FLOW_SDC)" > $@
 
 FLOORPLAN_FILES := $(addprefix $(FLOORPLAN_DIR)/,die_area core_area pins.tcl macros.tcl floorplan.json)
 
-$(FLOORPLAN_FILES) &: flow/floorplan.py $(SYNTH_NETLIST)
+$(FLOORPLAN_FILES) &: flow/floorplan.py $(SYNTH_NETLIST) $(FLOORPLAN_PINS)
 	mkdir -p $(FLOORPLAN_DIR)
 	$(OPENROAD_PYTHON) flow/floorplan.py --netlist $(SYNTH_NETLIST) --lef $(FLOW_LEFS) --out $(FLOORPLAN_DIR) \
-		$(if $(FLOORPLAN_OUTLINE),--outline $(FLOORPLAN_OUTLINE)) 2>&1 | tee $(FLOORPLAN_DIR)/floorplan.log | grep '^floorplan'
+		$(if $(FLOORPLAN_OUTLINE),--outline $(FLOORPLAN_OUTLINE)) $(if $(FLOORPLAN_PINS),--pins $(FLOORPLAN_PINS)) 2>&1 | tee $(FLOORPLAN_DIR)/floorplan.log | grep '^floorplan'
 
 FLOW_INPUTS := $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc $(FLOORPLAN_FILES)
 
@@ -472,11 +473,11 @@ eco_design_files = $$(python3 -c 'import json; print(" ".join(json.load(open("$(
 
 .PHONY: eco-source eco-synth eco-patch eco
 eco-source:
-	rm -rf $(ECO_SOURCE)
-	mkdir -p $(ECO_SOURCE)
-	cp -r $(RELEASED_SOURCES) $(ECO_SOURCE)/
-	patch -p1 -s --no-backup-if-mismatch -d $(ECO_SOURCE) < $(ECO_PATCH)
-	python3 scripts/eco_source.py --source $(ECO_SOURCE)
+	rm -rf $(ECO_SOURCE).new
+	mkdir -p $(ECO_SOURCE).new
+	cp -r $(RELEASED_SOURCES) $(ECO_SOURCE).new/
+	patch -p1 -s --no-backup-if-mismatch -d $(ECO_SOURCE).new < $(ECO_PATCH)
+	python3 scripts/eco_source.py --source $(ECO_SOURCE) --staging $(ECO_SOURCE).new
 
 eco-synth: eco-source
 	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(eco_design_files)"
@@ -520,3 +521,36 @@ ECO_VIEWS = VIEW_WORK=build/views_eco1 CHECK_DIR=build/views_check_eco1 CHECK_VI
 eco-picture:
 	$(LAYOUT_PYTHON) scripts/picture_eco.py --lef $(FLOW_LEFS) --def $(ECO_FINAL)/$(TOP).def \
 		--release-def $(FINAL_DIR)/$(TOP).def --title "Release 1.1: cells added by the ECO" --png runs/eco1_region.png
+
+# Release 1.2 is the 160 MHz speed grade of release 1.1: the same patched sources, synthesized and laid out afresh
+# at 6.25 ns in a build of its own, with release 1.1's outline and every pin taken from release 1.1's DEF
+GRADE_DIR := build/grade160
+GRADE_CONFIG := flow/grade160.mk
+GRADE_PINS := flow/pins_release_1_1.tsv
+GRADE_SDC_func := constraints/func_160.sdc
+GRADE_SDC_shift := constraints/shift_160.sdc
+GRADE_SDC_DEPS := constraints/boundary.sdc $(wildcard constraints/*_160.sdc)
+GRADE_OWN_DIR := build/own_checks_160
+GRADE = FLOW_WORK=$(CURDIR)/$(GRADE_DIR)/flow FLOW_CONFIG=$(GRADE_CONFIG) SYNTH_DIR=$(GRADE_DIR)/synth \
+	SYNTH_SDC=$(GRADE_SDC_func) SYNTH_SDC_DEPS="$(GRADE_SDC_DEPS)" FLOW_SDC=$(GRADE_SDC_func) \
+	FLOORPLAN_PINS=$(GRADE_PINS) PLACE_DIR=$(GRADE_DIR)/place FINAL_DIR=$(GRADE_DIR)/final \
+	MODE_SDC_func=$(GRADE_SDC_func) MODE_SDC_shift=$(GRADE_SDC_shift) \
+	VIEW_WORK=$(GRADE_DIR)/views CHECK_DIR=$(GRADE_DIR)/views_check CHECK_VIEWS=$(GRADE_DIR)/final \
+	HANDOFF_DIR=build/handoff_160 SIGNOFF_CONFIG=signoff/$(TOP)_160.toml SIGNOFF_OUT=build/signoff/$(TOP)_160 \
+	SIGNOFF_REPORT=build/signoff/$(TOP)_160/report.json OWN_DIR=$(GRADE_OWN_DIR) OWN_PREFIX=$(TOP)_160. \
+	SIM_DIR=build/sim_160 RTL_FILES="$(eco_design_files)"
+
+.PHONY: grade-source pins-check
+grade-source: eco-source
+	mkdir -p $(GRADE_DIR)
+	python3 scripts/grade_design.py --design $(ECO_SOURCE)/design.json --out $(GRADE_DIR)/design.json \
+		--clock clk 6.25 --flow-config $(GRADE_CONFIG) --sdc $(GRADE_SDC_func)
+
+# any target of this Makefile on the grade's build: make grade-synth, grade-place, grade-final, ...
+grade-%: grade-source
+	$(MAKE) --no-print-directory $* $(GRADE)
+
+# the floorplan's pins against the table taken from release 1.1's DEF
+PINS_DEF ?= $(FLOW_RESULTS)/2_floorplan.def
+pins-check:
+	$(OPENROAD_PYTHON) scripts/def_pins.py --lef $(FLOW_LEFS) --def $(PINS_DEF) --compare $(GRADE_PINS)

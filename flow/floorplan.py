@@ -249,6 +249,20 @@ def assign_pins(block, die, core, places, pitch_x, pitch_y):
     return pins
 
 
+def read_pins(path):
+    pins = []
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("#") or not line.strip():
+                continue
+            name, layer, edge, *rect = line.split()
+            xmin, ymin, xmax, ymax = (float(v) for v in rect)
+            pins.append((name, layer, (xmin + xmax) / 2, (ymin + ymax) / 2, edge))
+    if not pins:
+        sys.exit(f"floorplan: {path} lists no pin")
+    return pins
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
@@ -257,6 +271,8 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--outline", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"),
                         help="frozen die size in um; otherwise derived from the netlist")
+    parser.add_argument("--pins", help="table of pins from an earlier layout (scripts/def_pins.py), taken as they "
+                        "stand instead of being derived from the macro places")
     args = parser.parse_args()
 
     tech, design = load(args)
@@ -285,7 +301,7 @@ def main():
     boxes = blockages(places)
     stages = dict(zip(("pass_west", "pass_east"), pass_registers(block)))
     regions = pass_regions(core, places)
-    pins = assign_pins(block, die, core, places, pitch_x, pitch_y)
+    pins = read_pins(args.pins) if args.pins else assign_pins(block, die, core, places, pitch_x, pitch_y)
 
     os.makedirs(args.out, exist_ok=True)
     with open(os.path.join(args.out, "die_area"), "w") as f:

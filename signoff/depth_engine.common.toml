@@ -1,26 +1,7 @@
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
 [[timing.port]]
 name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 20
-
-# scan ports in functional mode, where scan_en holds them idle, get a quarter of the core period
-[[timing.port]]
-name = "scan_in*"
-modes = ["func"]
-input_ns = [0.0, 1.8]
-
-[[timing.port]]
-name = "scan_out*"
-modes = ["func"]
-output_ns = [0.0, 1.8]
 
 # shift mode has no budget of the specification's: every port keeps at least the tightest functional one
 [[timing.port]]

@@ -9,6 +9,25 @@ synth = "build/eco1/synth/depth_engine.v"
 def = "build/eco1/final/depth_engine.def"
 gds = "build/eco1/final/depth_engine.gds"
 
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# scan ports in functional mode, where scan_en holds them idle, get a quarter of the core period
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 1.8]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 1.8]
+
 # The ECO adds cells in free sites of the release 1.0 routed database and moves or removes none. Fill and decap
 # cells are not compared, so no exception is needed for the ones that the new cells replace.
 [frozen]
