@@ -39,7 +39,8 @@ $(SYNTH_NETLIST): $(RTL_FILES) $(SYNTH_SDC_DEPS) tools/synth.tcl design.json
 # The checker refuses symbolic links in its paths, so it runs in the real build folder with its inputs in in/.
 EQUIV_NETLIST ?= build/place/$(TOP).v
 EQUIV_BUDGET ?= 3600
-EQUIV_DIR = $(shell mkdir -p build/equiv && cd build/equiv && pwd -P)
+EQUIV_WORK ?= build/equiv
+EQUIV_DIR = $(shell mkdir -p $(EQUIV_WORK) && cd $(EQUIV_WORK) && pwd -P)
 empty :=
 space := $(empty) $(empty)
 comma := ,
