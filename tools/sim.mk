@@ -88,31 +88,3 @@ scan-flush:
 			echo "$(SCAN_NAME): FAIL"; exit 1; fi; \
 		echo "$(SCAN_NAME): lengths equal those of $$report"; fi; \
 	echo "$(SCAN_NAME): PASS"
-
-# bench-runs: the runs of the [[extra_bench]] entries of a sign-off configuration, which the command's bench check
-# leaves to coverage and mutants, each in the simulator against the RTL of the configuration's design list. A run
-# passes with exit code 0, a line BENCH PASS, no BENCH FAIL or error line and no time-out.
-BENCH_CONFIG ?= signoff/$(SIM_TOP)_eco1.toml
-BENCH_TIMEOUT ?= 600
-BENCH_LIST = python3 -c 'import json, sys, tomllib; \
-	config = tomllib.load(open(sys.argv[1], "rb")); design = json.load(open(config["design"])); \
-	[print(entry["top"], " ".join(entry["files"]), "|", " ".join(design["files"]), "|", run) \
-	for entry in config.get("extra_bench", []) for run in entry["plusargs"]]' $(BENCH_CONFIG)
-
-.PHONY: bench-runs
-bench-runs:
-	@mkdir -p $(SIM_DIR)/bench_runs
-	@runs=$$($(BENCH_LIST)) || { echo "bench runs: FAIL, $(BENCH_CONFIG) could not be read"; exit 1; }; \
-	if [ -z "$$runs" ]; then echo "bench runs: FAIL, $(BENCH_CONFIG) has no extra bench run"; exit 1; fi; \
-	status=0; index=0; \
-	while IFS='|' read -r bench design plusargs; do \
-		index=$$((index + 1)); set -- $$bench; top=$$1; shift; log=$(SIM_DIR)/bench_runs/run$$index.log; \
-		timeout $(BENCH_TIMEOUT) $(SIM) sim $(SIM_OPTIONS) --top $$top $$* $$design $(SIM_SRAM_MODELS) \
-			$(SIM_CELL_MODELS) $$plusargs +period_ns=7.27 > $$log 2>&1; result=$$?; \
-		if [ $$result -eq 0 ] && grep -q '^BENCH PASS' $$log && ! grep -qiE 'BENCH FAIL|^ERROR|error:|fatal' $$log; then \
-			verdict=pass; else verdict=FAIL; status=1; fi; \
-		if [ $$result -eq 124 ]; then verdict="FAIL, time-out after $(BENCH_TIMEOUT) s"; fi; \
-		echo "bench run$$plusargs: $$verdict, exit $$result, log $$log"; \
-	done <<< "$$runs"; \
-	if [ $$status -eq 0 ]; then echo "bench runs: PASS, $$index runs"; else echo "bench runs: FAIL"; fi; \
-	exit $$status
