@@ -72,6 +72,18 @@ place: $(FLOW_INPUTS)
 	$(OPENROAD_PYTHON) scripts/utilization.py --lef $(FLOW_LEFS) --def $(PLACE_DIR)/$(TOP).def
 	sed -n '1,3p' $(FLOW_REPORTS)/3_place_timing.rpt
 
+# the gate before the clock tree and routing: placed setup at the slow corner within 5% of the core period, and
+# the loop check on the placed design
+PLACE_GATE_NS ?= -0.31
+.PHONY: place-gate
+place-gate: place
+	@awk -v gate=$(PLACE_GATE_NS) '/^worst slack max/ { found = 1; slack = $$4 } \
+		END { if (!found) { print "place gate: FAIL, no setup slack in the placement report"; exit 1 } \
+		verdict = slack >= gate ? "PASS" : "FAIL"; \
+		printf "place gate: %s, setup %.3f ns at the slow corner, gate %.2f ns\n", verdict, slack, gate; \
+		exit verdict != "PASS" }' $(FLOW_REPORTS)/3_place_timing.rpt
+	$(MAKE) --no-print-directory loop-slack
+
 # placed design against the floorplan and scan targets
 .PHONY: check-floorplan check-flow loop-slack
 CHECK_DEF ?= $(PLACE_DIR)/$(TOP).def
@@ -80,14 +92,16 @@ check-floorplan:
 		--netlist $(SYNTH_NETLIST) --config flow/config.mk \
 		--routing flow/routing_layers.tcl
 
+CHECK_FLOW_WORK ?= build/check_flow
 check-flow:
 	python3 scripts/check_flow.py --openroad $(OPENROAD) --lef $(FLOW_LEFS) --lib $(SLOW_LIBERTY) \
-		--def $(CHECK_DEF) $(if $(GRID_DEF),--grid-def $(GRID_DEF)) --sdc $(FLOW_SDC) --work build/check_flow
+		--def $(CHECK_DEF) $(if $(GRID_DEF),--grid-def $(GRID_DEF)) --sdc $(FLOW_SDC) --work $(CHECK_FLOW_WORK)
 
 LOOP_DEF ?= $(PLACE_DIR)/$(TOP).def
+LOOP_WORK ?= build/loop_slack
 loop-slack:
 	python3 scripts/loop_slack.py --openroad $(OPENROAD) --lef $(FLOW_LEFS) --lib $(SLOW_LIBERTY) \
-		--def $(LOOP_DEF) --sdc $(FLOW_SDC) --work build/loop_slack
+		--def $(LOOP_DEF) --sdc $(FLOW_SDC) --work $(LOOP_WORK)
 
 # the flow through global placement, held to its constraints, macros and supplies; the cells are not
 # legal yet, so the grid is traced on the floorplan
@@ -117,13 +131,16 @@ ci:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage --out build/signoff/ci
 	$(MAKE) --no-print-directory eco-source
 	signoff run signoff/$(TOP)_eco1.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_eco1
-	$(MAKE) --no-print-directory bench-runs BENCH_CONFIG=signoff/$(TOP)_eco1.toml SIM_DIR=build/sim_eco1
 	$(MAKE) --no-print-directory xcheck
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory equiv
 	signoff run signoff/$(TOP).toml --early $(PLACE_DIR)/$(TOP).def
 	$(MAKE) --no-print-directory check-floorplan check-flow loop-slack
+	$(MAKE) --no-print-directory grade-ci-flow
+	$(MAKE) --no-print-directory grade-pins-check
+	$(MAKE) --no-print-directory grade-equiv EQUIV_NETLIST=$(GRADE_DIR)/place/$(TOP).global.v
+	signoff run signoff/$(TOP)_160.toml --early $(GRADE_DIR)/place/$(TOP).global.def
 
 .PHONY: clean-flow
 clean-flow:
@@ -221,7 +238,7 @@ feeds:
 	python3 scripts/supply_feeds.py --def $(FINAL_DIR)/$(TOP).def --out $(FEEDS)
 
 # clock tree and hold buffers of the final layout, by level, cell, load and path class
-CENSUS_DIR := build/census
+CENSUS_DIR ?= build/census
 .PHONY: buffer-census
 buffer-census:
 	mkdir -p $(CENSUS_DIR)
@@ -238,6 +255,7 @@ ROUTE_ODB := $(FLOW_RESULTS)/5_1_grt.odb
 # um, the south-west corner of u_stack.bank_t1s and the north-west corner of u_lin_s.table
 GRID_WINDOW ?= 200 600 500 800
 
+UNITS_PNG ?= runs/final_units.png
 .PHONY: pictures picture-units picture-grid picture-congestion
 pictures: picture-units picture-grid picture-congestion
 
@@ -245,7 +263,7 @@ $(PICTURE_DEF):
 	$(MAKE) --no-print-directory final
 
 picture-units: | $(PICTURE_DEF)
-	$(LAYOUT_PYTHON) scripts/picture_units.py --lef $(FLOW_LEFS) --def $(PICTURE_DEF) --png runs/final_units.png
+	$(LAYOUT_PYTHON) scripts/picture_units.py --lef $(FLOW_LEFS) --def $(PICTURE_DEF) --png $(UNITS_PNG)
 
 picture-grid: | $(PICTURE_DEF)
 	$(LAYOUT_PYTHON) scripts/picture_grid.py --lef $(FLOW_LEFS) --def $(PICTURE_DEF) --window $(GRID_WINDOW) \
@@ -346,6 +364,9 @@ release: views signoff
 	$(MAKE) --no-print-directory view-files views-check check-lef $(ECO_LEVEL) $(ECO_VIEWS)
 	grep -E '^loop-slack PASS' $(ECO_OWN_DIR)/own_checks.log || { echo "release: the loop check of release 1.1 did not pass"; exit 1; }
 	$(MAKE) --no-print-directory handoff $(ECO_LEVEL) $(ECO_VIEWS)
+	$(MAKE) --no-print-directory grade-view-files grade-views-check grade-check-lef lef-compare
+	grep -E '^loop-slack PASS' $(GRADE_OWN_DIR)/own_checks.log || { echo "release: the loop check of release 1.2 did not pass"; exit 1; }
+	$(MAKE) --no-print-directory grade-handoff
 
 # sign-off of the final layout: the sign-off command on every group in both modes, then the project's own checks
 # on the same layout, netlist and parasitics. Every own check runs even after a miss. A miss passes only while
@@ -372,8 +393,12 @@ signoff: final
 	sha256sum -c $(RELEASE_DIGEST) || { echo "signoff: the final DEF is not release 1.0's"; status=1; }; \
 	$(MAKE) --no-print-directory signoff-level || status=1; \
 	$(MAKE) --no-print-directory eco || { echo "signoff: the ECO of release 1.1 failed"; status=1; }; \
+	sha256sum -c $(ECO_DIGEST) || { echo "signoff: the ECO's DEF is not release 1.1's"; status=1; }; \
 	$(MAKE) --no-print-directory signoff-level $(ECO_LEVEL) || status=1; \
-	grep -h '^signoff' $(OWN_DIR)/verdict.log $(ECO_OWN_DIR)/verdict.log 2>/dev/null; \
+	$(MAKE) --no-print-directory pins-check PINS_DEF=$(ECO_FINAL)/$(TOP).def || status=1; \
+	$(MAKE) --no-print-directory grade-final || { echo "signoff: the layout of the 160 MHz grade failed"; status=1; }; \
+	$(MAKE) --no-print-directory grade-signoff-level || status=1; \
+	grep -h '^signoff' $(OWN_DIR)/verdict.log $(ECO_OWN_DIR)/verdict.log $(GRADE_OWN_DIR)/verdict.log 2>/dev/null; \
 	if [ $$status -ne 0 ]; then echo "signoff: FAIL"; fi; \
 	exit $$status
 
@@ -426,10 +451,6 @@ own-scan-flush:
 own-xcheck:
 	$(MAKE) --no-print-directory xcheck NETLIST=$(FINAL_NETLIST)
 
-# the configuration's extra bench runs, which the command's bench check does not run
-own-extra-bench:
-	$(MAKE) --no-print-directory bench-runs BENCH_CONFIG=$(SIGNOFF_CONFIG)
-
 own-utilization:
 	$(OPENROAD_PYTHON) scripts/utilization.py --lef $(FLOW_LEFS) --def $(FINAL_DIR)/$(TOP).def
 
@@ -457,6 +478,7 @@ own-clock-tree:
 # sources stay as released. The patch in eco/ is applied to a copy of them under build/, the copy is synthesized,
 # and the cells that its netlist adds are put into a copy of the routed database in a flow variant of its own.
 RELEASE_DIGEST := signoff/release_1_0.sha256
+ECO_DIGEST := signoff/release_1_1.sha256
 ECO_PATCH := eco/invalid_count.patch
 ECO_DIR := build/eco1
 ECO_SOURCE := $(ECO_DIR)/source
@@ -511,8 +533,7 @@ eco: eco-patch | $(FINAL_DIR)/$(TOP).def
 ECO_LEVEL = SIGNOFF_CONFIG=signoff/$(TOP)_eco1.toml SIGNOFF_OUT=build/signoff/$(TOP)-eco1 \
 	SIGNOFF_REPORT=build/signoff/$(TOP)-eco1/report.json FINAL_DIR=$(ECO_FINAL) FLOW_RESULTS=$(ECO_RESULTS) \
 	FLOW_REPORTS=$(ECO_REPORTS) FINAL_NETLIST=$(ECO_RESULTS:$(CURDIR)/%=%)/6_final.v OWN_DIR=$(ECO_OWN_DIR) \
-	OWN_PREFIX=$(TOP)-eco1. SIM_BENCH_DIR=$(ECO_SOURCE)/tb SIM_DIR=build/sim_eco1 \
-	OWN_CHECKS="$(OWN_CHECKS) extra-bench"
+	OWN_PREFIX=$(TOP)-eco1. SIM_BENCH_DIR=$(ECO_SOURCE)/tb SIM_DIR=build/sim_eco1
 ECO_VIEWS = VIEW_WORK=build/views_eco1 CHECK_DIR=build/views_check_eco1 CHECK_VIEWS=$(ECO_FINAL) \
 	HANDOFF_DIR=build/handoff_eco1
 
@@ -538,9 +559,10 @@ GRADE = FLOW_WORK=$(CURDIR)/$(GRADE_DIR)/flow FLOW_CONFIG=$(GRADE_CONFIG) SYNTH_
 	VIEW_WORK=$(GRADE_DIR)/views CHECK_DIR=$(GRADE_DIR)/views_check CHECK_VIEWS=$(GRADE_DIR)/final \
 	HANDOFF_DIR=build/handoff_160 SIGNOFF_CONFIG=signoff/$(TOP)_160.toml SIGNOFF_OUT=build/signoff/$(TOP)_160 \
 	SIGNOFF_REPORT=build/signoff/$(TOP)_160/report.json OWN_DIR=$(GRADE_OWN_DIR) OWN_PREFIX=$(TOP)_160. \
-	SIM_DIR=build/sim_160 RTL_FILES="$(eco_design_files)"
+	SIM_DIR=build/sim_160 CENSUS_DIR=$(GRADE_DIR)/census UNITS_PNG=runs/grade160_units.png EQUIV_WORK=$(GRADE_DIR)/equiv LOOP_WORK=$(GRADE_DIR)/loop_slack CHECK_FLOW_WORK=$(GRADE_DIR)/check_flow \
+	RTL_FILES="$(eco_design_files)"
 
-.PHONY: grade-source pins-check
+.PHONY: grade-source pins-check lef-compare
 grade-source: eco-source
 	mkdir -p $(GRADE_DIR)
 	python3 scripts/grade_design.py --design $(ECO_SOURCE)/design.json --out $(GRADE_DIR)/design.json \
@@ -554,3 +576,8 @@ grade-%: grade-source
 PINS_DEF ?= $(FLOW_RESULTS)/2_floorplan.def
 pins-check:
 	$(OPENROAD_PYTHON) scripts/def_pins.py --lef $(FLOW_LEFS) --def $(PINS_DEF) --compare $(GRADE_PINS)
+
+# the grade's abstract against release 1.1's, which the chip uses for both
+lef-compare:
+	python3 scripts/check_lef.py --lef $(GRADE_DIR)/final/$(TOP).lef --tech-lef $(PLATFORM_LEF)/sg13g2_tech.lef \
+		--top $(TOP) --size $(FLOORPLAN_OUTLINE) --same-as $(ECO_FINAL)/$(TOP).lef

@@ -172,8 +172,8 @@ sign-off configuration, ``depth_engine-eco1``, that cover each finding.
      - high
      - A read returns the count and restarts it at the same ``clk`` edge, and a word taken at that edge counts 1 in
        the new count. Writes have no effect.
-     - ``count_burst``, ``count_edge`` (a read at the edge of a counted word) and ``count_saturate`` (saturation
-       driven from the ports)
+     - ``count_burst``, ``count_edge`` (a read at the edge of a counted word), ``count_limit`` and
+       ``count_saturate`` (reads at exactly 65,534, 65,535 and 65,536 invalid words, driven from the ports)
    * - E4
      - The frozen table's exception for fill and decap cells matches no change, because placement is compared on
        logic cells only, and an exception that matches nothing fails the check.

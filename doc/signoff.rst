@@ -15,10 +15,11 @@ command and the own checks then judge the layout in ``build/eco1/final``, with t
 level stands in ``signoff/pending`` under ``depth_engine-eco1.`` and its name. The target fails when either level
 fails or the digest differs.
 
-The second level has one own check more, ``extra-bench``. The configuration's extra bench runs (the tests of the
-invalid-word count) count for the command's coverage and mutant checks, but its bench check runs only the twelve
-runs of the design list. ``extra-bench`` runs each of them in the simulator against the patched RTL and passes when
-each ends with BENCH PASS.
+Both levels run the same own checks. The design list of the second level is the patched copy's. The command takes
+twelve bench runs at most, so the tests of the invalid-word count do not stand as runs of their own. The patch lets a
+run go on with a second test after the first has ended (``+then=``), and seven of the twelve released runs go on
+with one of the count's tests. The command's bench, gatesim, coverage and mutant checks therefore run the count's
+tests on the second level, at a release too.
 
 .. list-table::
    :header-rows: 1
@@ -83,8 +84,7 @@ other rule must be free of markers, and the deck's log must show that it complet
 rule of Activ, GatPoly, Metal1 to Metal5, TopMetal1 and TopMetal2, because a rule without a marker leaves no entry in
 the report.
 
-Each own check was seen to fail on a bad input: a count that a read restarts at 0 whatever the word taken on its
-edge (``extra-bench``, two of six runs failed), a GDS with one TopMetal2 box, a leaf clock net with 400 times its
+Each own check was seen to fail on a bad input: a GDS with one TopMetal2 box, a leaf clock net with 400 times its
 resistance, a cut scan chain, a flop without reset, an outline that gives 43.78%, a 5.5 ns clock for the loops, and
 the unfilled GDS of run 8 (11 density rules besides TM2.c).
 Both timing checks also fail on a missing SPEF, on a SPEF without one loaded net, and on a sign-off report of

@@ -158,22 +158,27 @@ Bench, mutants and coverage
 ---------------------------
 
 The twelve released runs pass unchanged on the patched RTL, but for the address that the released bench reads as
-undecoded, now 0x024. Six new runs stand as an extra bench of the ECO's configuration: ``count_burst``,
-``count_edge``, ``count_saturate``, ``count_busy`` and ``count_resets`` twice. They count for the command's coverage
-and mutant checks, while its bench check runs only the twelve of the design list, so the own check ``extra-bench``
-runs them in the simulator (run 15: 6 runs passed). ``count_saturate`` takes about 35 s there for 65,608 words. Each new run
-fails on the release-1.0 RTL, where 0x020 answers with ``apb_pslverr``: ``count_burst`` with 523 errors,
-``count_edge`` 46, ``count_saturate`` 9, ``count_busy`` 39 and ``count_resets`` 127. ``extra-bench`` fails on a copy
-whose count a read restarts at 0, whatever the word taken on that edge (``count_burst`` and ``count_edge`` failed).
-``count_edge`` hit the edge of a counted word with a read in 16 of 16 trials.
+undecoded, now 0x024. In run 15 six new runs stood as an extra bench of the ECO's configuration: ``count_burst``,
+``count_edge``, ``count_saturate``, ``count_busy`` and ``count_resets`` twice. They counted for the command's coverage
+and mutant checks, while its bench check ran only the twelve of the design list, so an own check ran them in the
+simulator (run 15: 6 runs passed). Each new run failed on the release-1.0 RTL, where 0x020 answers with
+``apb_pslverr``: ``count_burst`` with 523 errors, ``count_edge`` 46, ``count_saturate`` 9, ``count_busy`` 39 and
+``count_resets`` 127. They also failed on a copy whose count a read restarts at 0, whatever the word taken on that
+edge (``count_burst`` and ``count_edge`` failed). ``count_edge`` hit the edge of a counted word with a read in 16 of
+16 trials.
+
+A release leaves an extra bench out of coverage and mutants, and the release run 17 let two mutants of the new logic
+survive. Since run 18 the count's tests run in the patched copy's design list, each after one of seven released
+runs, and saturation is read at exactly 65,534, 65,535 and 65,536 words (``count_limit`` and ``count_saturate``).
+The record "Release 1.1" gives the runs, the figures of run 18 and the copies on which the new reads fail.
 
 The mutant draw of the patched copy (run 15, and CI on a5d9714) caught 28 of 30 and 19 of 20. Two mutants fell in
 the new logic (``invalid_count[2]`` inverted, caught by ``count_edge``, and ``~access_write`` of ``count_read`` stuck
 at 1, caught by ``count_busy``). The three survivors are release 1.0's (``runs/mutants.rst``): the linearizer's
 ``valid_scaled``, the solver's ``full_step`` compare and ``u_solver.u_measure_gate``'s force-open term. 29 mutants of
-the new logic written by hand were each caught by the new runs. The saturation compare, limit and bit 15 are caught
-only by ``count_saturate``, a lost reset only by ``count_resets``, and a write that restarts the count only by
-``count_busy``.
+the new logic written by hand were each caught by the six runs of run 15. The saturation compare, limit and bit 15
+were caught only by ``count_saturate``, a lost reset only by ``count_resets``, and a write that restarts the count
+only by ``count_busy``. On the runs of run 18 only the saturation compare and the limit were tried again.
 
 Not checked, and weaknesses
 ---------------------------
@@ -183,10 +188,8 @@ Not checked, and weaknesses
 - When ``presetn`` cuts a read of 0x020, the bench accepts either outcome (restarted, or never taken by the core),
   and only requires that the restarted one occurs. The specification gives no time after which the read must have
   restarted the count.
-- Saturation is read after 65,575 words. No read falls at exactly 65,534 or 65,535 words, although a limit of 0xFFFE
-  is caught.
-- The command's bench check does not run the extra bench, and a release run leaves it out of coverage and mutants;
-  ``extra-bench`` stands in.
+- The count's tests run after released tests in the same runs, which brings the bench to 45 s in all, over the
+  command's 40 s (run 18).
 - The equivalence proof against the patched synthesis passed. The command's RTL check leaves 439 compare points,
   the multipliers' product registers and two unwrap bits, to random cycles, as in release 1.0.
 - The merge gate costs the reply read path 0.19 ns of setup slack, which stays the worst path at +0.756 ns.
@@ -194,52 +197,4 @@ Not checked, and weaknesses
 Release run
 -----------
 
-Run 16 (``make release SIGNOFF_ARGS=--release`` on a clean checkout of a5d9714) passed sign-off with the release bars
-on both levels, but the hand-off of release 1.0 failed::
-
-    handoff: fault: build/final/depth_engine.gds is not the GDS that the sign-off run read
-
-``make eco`` depended on ``make final``, whose second call ran the flow's finish again, and the flow merged the GDS
-anew after sign-off had read it. The merged GDS carries the date of its writing in its header, so its digest
-changed. ``make eco`` now builds release 1.0 only where its DEF is missing (3fff4d4). The steps of release 1.1's
-hand-off were then run in the same build of run 16 and passed (views check, abstract check, manifest).
-
-Run 17 cloned 3fff4d4 into an empty folder and ran ``make release SIGNOFF_ARGS=--release`` with an empty home folder.
-It took 75 minutes. The verdict lines::
-
-    build/final/depth_engine.def: OK
-    SIGNOFF PASS depth_engine: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
-    signoff depth_engine: PASS, the command PASS, the own checks PASS
-    SIGNOFF PASS depth_engine-eco1: 30 passed; not applicable: lock, rebuilt, levels, faults
-    signoff depth_engine-eco1: PASS, the command PASS, the own checks PASS
-    views check: PASS
-    lef: PASS, 494 signal pins, 1781.28 x 1115.1 um, 4 timing views, 0 faults
-    handoff: PASS, 11 files listed in build/handoff/manifest.txt
-    views check: PASS
-    lef: PASS, 494 signal pins, 1781.28 x 1115.1 um, 4 timing views, 0 faults
-    handoff: PASS, 11 files listed in build/handoff_eco1/manifest.txt
-
-.. list-table:: Hand-off files of release 1.1 in ``build/handoff_eco1``
-   :header-rows: 1
-
-   * - File
-     - Bytes
-   * - ``depth_engine.gds``
-     - 69,311,424
-   * - ``depth_engine.v``
-     - 4,892,349
-   * - ``depth_engine.lef``
-     - 262,054
-   * - ``depth_engine_slow.lib``, ``depth_engine_fast.lib``
-     - 1,536,404 and 1,595,944
-   * - ``depth_engine_shift_slow.lib``, ``depth_engine_shift_fast.lib``
-     - 1,555,450 and 1,616,623
-   * - ``depth_engine_slow.spef``, ``depth_engine_fast.spef``
-     - 58,980,525 and 59,007,585
-   * - ``depth_engine.sdc``, ``depth_engine_shift.sdc``
-     - 215,583 and 215,600
-
-Release 1.0's manifest names its DEF by the digest of ``signoff/release_1_0.sha256``, and release 1.1's by
-db4c76e4cf6635f9..., the DEF of run 15. With
-``--release`` the command leaves the extra bench out of coverage and mutants and runs 590 of the kit's 862 DRC rules,
-leaving out the extra rules, which run 15 ran clean on the same DEF.
+The release runs 16 and 17 are recorded in "Release 1.1".

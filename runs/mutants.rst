@@ -127,9 +127,15 @@ and the final netlist of run 8). The other checks of the sign-off command were n
 Release 1.1
 -----------
 
-The patched copy of release 1.1 draws its mutants over the patched RTL, and its extra bench runs count for the
-check. Run 15 caught 28 of 30 and 19 of 20, as release 1.0 does. Two mutants fell in the new logic and both were
-caught: ``u_regs.invalid_count[2]`` inverted (26, by ``count_edge``) and ``~access_write`` of ``count_read`` stuck at
-1 (102, a control mutant, by ``count_busy``). The survivors are the three above, numbered 12, 34 and 98 in that draw. The record
-"Release 1.1: the invalid-word count by a functional ECO" gives the hand-made mutants of the new logic and the runs
-that catch them.
+The patched copy of release 1.1 draws its mutants over the patched RTL. In run 15 the count's runs stood as an extra
+bench, which counts for the check except at a release. Run 15 caught 28 of 30 and 19 of 20, as release 1.0 does. Two
+mutants fell in the new logic and both were caught: ``u_regs.invalid_count[2]`` inverted (26, by ``count_edge``) and
+``~access_write`` of ``count_read`` stuck at 1 (102, a control mutant, by ``count_busy``). The survivors are the three
+above, numbered 12, 34 and 98 in that draw. The release run 17 judged the design list alone, and 26 and 102 survived
+(90% and 90%).
+
+Since run 18 the count's tests run in the design list, each after one of seven released runs. Run 18 caught 28 of 30
+and 19 of 20 again. Mutant 26 was caught by the run ``+test=backpressure +seed=2 +then=count_edge``, and 102 by the
+run ``+test=busy +seed=6 +then=count_busy``. The survivors are 12, 34 and 98. The record "Release 1.1: the
+invalid-word count by a functional ECO" gives the hand-made mutants of the new logic and the runs that catch them, and
+the record "Release 1.1" the figures of run 18.

@@ -190,7 +190,7 @@ release 1.1 ECO, and overflow is that of its incremental global route.
      - 13
      - 0
      - 1,037,038
-     - Release 1.1 ECO
+     - Release 1.1
    * - 17
      - 3fff4d4, clean checkout
      - ``make release SIGNOFF_ARGS=--release``: SIGNOFF PASS with the release bars on both levels (29 and 30 checks),
@@ -202,4 +202,16 @@ release 1.1 ECO, and overflow is that of its incremental global route.
      - 13
      - 0
      - 1,037,038
-     - Release 1.1 ECO
+     - Release 1.1
+   * - 18
+     - 34d89f8 with the count's tests in the patched copy's design list, working tree
+     - ``depth_engine-eco1`` with ``--only lock,design,bench,mutants,coverage``: bench, mutants and coverage pass, and
+       mutants 26 and 102 of the new logic are caught by the design list; lock failed on a file that the commit
+       lacks. No layout
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - Release 1.1

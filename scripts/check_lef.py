@@ -116,6 +116,8 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--size", nargs=2, type=float, required=True, metavar=("WIDTH", "HEIGHT"))
     parser.add_argument("--lib", nargs="*", default=[], help="Liberty views whose pins must equal the abstract's")
+    parser.add_argument("--same-as", help="another abstract of the block, whose size, pins and blockage layers "
+                        "must be the same")
     args = parser.parse_args()
 
     faults = []
@@ -208,6 +210,22 @@ def main():
         for name in sorted(set(abstract) & set(timing)):
             if abstract[name] != timing[name]:
                 faults.append(f"{name}: {abstract[name]} in the abstract, {timing[name]} in {lib}")
+
+    # a drop-in: the same size, pins and blockage layers as the other abstract
+    if args.same_as:
+        other = read_macro(args.same_as, args.top)
+        if other["size"] != macro["size"]:
+            faults.append(f"size {macro['size']}, {args.same_as} has {other['size']}")
+        for name in sorted(set(macro["pins"]) ^ set(other["pins"])):
+            faults.append(f"{name}: only in {args.lef if name in macro['pins'] else args.same_as}")
+        for name in sorted(set(macro["pins"]) & set(other["pins"])):
+            mine, theirs = macro["pins"][name], other["pins"][name]
+            if (mine["direction"], mine["use"], sorted(mine["shapes"])) != \
+                    (theirs["direction"], theirs["use"], sorted(theirs["shapes"])):
+                faults.append(f"{name}: differs from {args.same_as}")
+        if sorted(macro["obs"]) != sorted(other["obs"]):
+            faults.append(f"blockage layers {sorted(macro['obs'])}, {args.same_as} has {sorted(other['obs'])}")
+        print(f"lef: compared with {args.same_as}, {len(other['pins'])} pins there")
 
     for fault in faults:
         print(f"lef: fault: {fault}")

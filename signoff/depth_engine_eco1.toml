@@ -41,16 +41,3 @@ max = 0
 [[goal]]
 figure = "cells_removed"
 max = 0
-
-# the runs of release 1.1's invalid-word count; the released runs stay as they are in the copy's design.json
-[[extra_bench]]
-top = "depth_engine_tb"
-files = ["build/eco1/source/tb/depth_engine_tb.sv"]
-plusargs = [
-  "+test=count_burst +seed=7 +cases=build/eco1/source/tests/cases/",
-  "+test=count_edge +seed=8 +cases=build/eco1/source/tests/cases/",
-  "+test=count_saturate +seed=9 +cases=build/eco1/source/tests/cases/",
-  "+test=count_busy +seed=10 +cases=build/eco1/source/tests/cases/",
-  "+test=count_resets +seed=11 +cases=build/eco1/source/tests/cases/",
-  "+test=count_resets +seed=12 +verilator+rand+reset+2 +cases=build/eco1/source/tests/cases/",
-]
