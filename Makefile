@@ -495,11 +495,10 @@ eco_design_files = $$(python3 -c 'import json; print(" ".join(json.load(open("$(
 
 .PHONY: eco-source eco-synth eco-patch eco
 eco-source:
-	rm -rf $(ECO_SOURCE).new
-	mkdir -p $(ECO_SOURCE).new
-	cp -r $(RELEASED_SOURCES) $(ECO_SOURCE).new/
-	patch -p1 -s --no-backup-if-mismatch -d $(ECO_SOURCE).new < $(ECO_PATCH)
-	python3 scripts/eco_source.py --source $(ECO_SOURCE) --staging $(ECO_SOURCE).new
+	mkdir -p $(ECO_DIR)
+	staging=$$(mktemp -d $(ECO_DIR)/staging.XXXXXX) && cp -r $(RELEASED_SOURCES) $$staging/ && \
+		patch -p1 -s --no-backup-if-mismatch -d $$staging < $(ECO_PATCH) && \
+		python3 scripts/eco_source.py --source $(ECO_SOURCE) --staging $$staging
 
 eco-synth: eco-source
 	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(eco_design_files)"
@@ -545,7 +544,7 @@ eco-picture:
 
 # Release 1.2 is the 160 MHz speed grade of release 1.1: the same patched sources, synthesized and laid out afresh
 # at 6.25 ns in a build of its own, with release 1.1's outline and every pin taken from release 1.1's DEF
-GRADE_DIR := build/grade160
+GRADE_DIR ?= build/grade160
 GRADE_CONFIG := flow/grade160.mk
 GRADE_PINS := flow/pins_release_1_1.tsv
 GRADE_SDC_func := constraints/func_160.sdc

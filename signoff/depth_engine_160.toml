@@ -28,6 +28,19 @@ name = "scan_out*"
 modes = ["func"]
 output_ns = [0.0, 1.56]
 
+# the kit's cell Liberty, as in the grade's synthesis and layout, the loop check and the hand-off views
+[[corner]]
+name = "slow_1p08V_125C"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+
+[[corner]]
+name = "typ_1p20V_25C"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
+
 # a drop-in for release 1.1: the chip sees the same outline, ports, pins and pin order, so one abstract serves both
 [frozen]
 start = "build/eco1/final/depth_engine.def"
