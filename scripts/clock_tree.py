@@ -72,6 +72,21 @@ foreach clock {@CLOCKS@} {
     }
   }
 }
+
+# worst hold into each memory's inputs
+foreach name [lsort [dict keys $macros]] {
+  set pins [get_pins -quiet -of_objects [get_cells -quiet $name] -filter "direction == input"]
+  set paths {}
+  if { [llength $pins] > 0 } {
+    set paths [find_timing_paths -path_delay min -to $pins]
+  }
+  if { [llength $paths] == 0 } {
+    puts "clock: hold $name none"
+    continue
+  }
+  set path [lindex $paths 0]
+  puts "clock: hold $name [get_property $path slack] [get_full_name [get_property $path endpoint]]"
+}
 puts "clock: done"
 """
 
@@ -103,6 +118,7 @@ def judge(corner, log, clocks, problems):
     registers = {clock: {} for clock in clocks}
     macros = {clock: {} for clock in clocks}
     unannotated = []
+    holds = {}
     unloaded = None
     annotation = set()
     for line in lines:
@@ -117,6 +133,11 @@ def judge(corner, log, clocks, problems):
             unannotated.append(fields[2])
         elif fields[1] == "unloaded":
             unloaded = int(fields[2])
+        elif fields[1] == "hold" and len(fields) in (4, 5):
+            if fields[3] == "none":
+                problems.append(f"{corner}: no hold path into memory {fields[2]}")
+            else:
+                holds[fields[2]] = (float(fields[3]), fields[4])
         elif fields[1] == "missing":
             problems.append(f"{corner}: the constraints define no clock {fields[2]}")
         elif fields[1] in ("register", "macro", "source") and len(fields) in (5, 6):
@@ -147,7 +168,9 @@ def judge(corner, log, clocks, problems):
             if name in seen:
                 problems.append(f"{corner}: {name} is clocked by both {seen[name]} and {clock}")
             seen[name] = clock
-    return {"registers": registers, "macros": macros}
+    if not holds:
+        problems.append(f"{corner}: no memory input hold was read, see {log}")
+    return {"registers": registers, "macros": macros, "holds": holds}
 
 
 def main():
@@ -214,6 +237,10 @@ def main():
             for name, (early, late) in sorted(result["macros"][clock].items()):
                 print(f"{corner:<6} {clock:<6} memory {name}: {(early + late) / 2:.3f} ns, "
                       f"{insertion - (early + late) / 2:.3f} ns ahead of the register mean")
+
+    for corner, result in results.items():
+        for name, (slack, pin) in sorted(result.get("holds", {}).items()):
+            print(f"{corner:<6} hold into memory {name}: {slack:.3f} ns at {pin}")
 
     for problem in problems:
         print(f"clock_tree: {problem}")
