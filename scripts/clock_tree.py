@@ -87,6 +87,48 @@ foreach name [lsort [dict keys $macros]] {
   set path [lindex $paths 0]
   puts "clock: hold $name [get_property $path slack] [get_full_name [get_property $path endpoint]]"
 }
+
+# the core reset's release from its synchronizer: recovery, removal and the buffers in series to each pin
+set release [get_pins -quiet u_core_reset.second_stage*/Q]
+set resets [get_pins -quiet */RESET_B]
+if { [llength $release] == 1 && [llength $resets] > 0 } {
+  foreach { kind delay } { recovery max removal min } {
+    set path [lindex [find_timing_paths -path_delay $delay -from $release -to $resets] 0]
+    if { $path == "" } {
+      puts "clock: reset $kind none"
+    } else {
+      puts "clock: reset $kind [get_property $path slack] [get_full_name [get_property $path endpoint]]"
+    }
+  }
+  set depths {}
+  set pending {}
+  foreach iterm [[[sta::sta_to_db_pin $release] getNet] getITerms] {
+    lappend pending $iterm 0
+  }
+  while { [llength $pending] > 0 } {
+    set pending [lassign $pending iterm level]
+    set inst [$iterm getInst]
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    if { [[$iterm getMTerm] getName] == "RESET_B" } {
+      lappend depths $level
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    if { [string match sg13g2_buf_* $master] || [string match sg13g2_mux2_* $master] } {
+      set out [$inst findITerm X]
+      if { $out != "NULL" && [$out getNet] != "NULL" } {
+        foreach next [[$out getNet] getITerms] {
+          lappend pending $next [expr { $level + ([string match sg13g2_buf_* $master] ? 1 : 0) }]
+        }
+      }
+    }
+  }
+  if { [llength $depths] > 0 } {
+    puts "clock: reset depth [llength $depths] [tcl::mathfunc::min {*}$depths] [tcl::mathfunc::max {*}$depths]"
+  }
+}
 puts "clock: done"
 """
 
@@ -119,6 +161,7 @@ def judge(corner, log, clocks, problems):
     macros = {clock: {} for clock in clocks}
     unannotated = []
     holds = {}
+    resets = {}
     unloaded = None
     annotation = set()
     for line in lines:
@@ -138,6 +181,13 @@ def judge(corner, log, clocks, problems):
                 problems.append(f"{corner}: no hold path into memory {fields[2]}")
             else:
                 holds[fields[2]] = (float(fields[3]), fields[4])
+        elif fields[1] == "reset" and fields[2] in ("recovery", "removal") and len(fields) in (4, 5):
+            if fields[3] == "none":
+                problems.append(f"{corner}: no {fields[2]} path from the core reset synchronizer")
+            else:
+                resets[fields[2]] = (float(fields[3]), fields[4])
+        elif fields[1] == "reset" and fields[2] == "depth" and len(fields) == 6:
+            resets["depth"] = (int(fields[3]), int(fields[4]), int(fields[5]))
         elif fields[1] == "missing":
             problems.append(f"{corner}: the constraints define no clock {fields[2]}")
         elif fields[1] in ("register", "macro", "source") and len(fields) in (5, 6):
@@ -170,7 +220,9 @@ def judge(corner, log, clocks, problems):
             seen[name] = clock
     if not holds:
         problems.append(f"{corner}: no memory input hold was read, see {log}")
-    return {"registers": registers, "macros": macros, "holds": holds}
+    if set(resets) != {"recovery", "removal", "depth"}:
+        problems.append(f"{corner}: the core reset's release was not read, see {log}")
+    return {"registers": registers, "macros": macros, "holds": holds, "resets": resets}
 
 
 def main():
@@ -241,6 +293,13 @@ def main():
     for corner, result in results.items():
         for name, (slack, pin) in sorted(result.get("holds", {}).items()):
             print(f"{corner:<6} hold into memory {name}: {slack:.3f} ns at {pin}")
+        resets = result.get("resets", {})
+        if "depth" in resets:
+            pins, low, high = resets["depth"]
+            print(f"{corner:<6} core reset: {pins} RESET_B pins, {low} to {high} buffers after the test mux")
+        for kind in ("recovery", "removal"):
+            if kind in resets:
+                print(f"{corner:<6} core reset {kind}: {resets[kind][0]:.3f} ns at {resets[kind][1]}")
 
     for problem in problems:
         print(f"clock_tree: {problem}")
