@@ -396,6 +396,7 @@ signoff: final
 	sha256sum -c $(ECO_DIGEST) || { echo "signoff: the ECO's DEF is not release 1.1's"; status=1; }; \
 	$(MAKE) --no-print-directory signoff-level $(ECO_LEVEL) || status=1; \
 	$(MAKE) --no-print-directory pins-check PINS_DEF=$(ECO_FINAL)/$(TOP).def || status=1; \
+	$(MAKE) --no-print-directory grade-place-gate || { echo "signoff: the 160 MHz grade missed its placement gate"; status=1; }; \
 	$(MAKE) --no-print-directory grade-final || { echo "signoff: the layout of the 160 MHz grade failed"; status=1; }; \
 	$(MAKE) --no-print-directory grade-signoff-level || status=1; \
 	grep -h '^signoff' $(OWN_DIR)/verdict.log $(ECO_OWN_DIR)/verdict.log $(GRADE_OWN_DIR)/verdict.log 2>/dev/null; \

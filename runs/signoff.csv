@@ -27,3 +27,17 @@ depth_engine-eco1,setup_slack_ns,0.755614
 depth_engine-eco1,synth_cells,33147
 depth_engine-eco1,timed_endpoints,25577
 depth_engine-eco1,wire_length_um,2.30338e+06
+depth_engine_160,bench_cycles_per_pixel,16
+depth_engine_160,cell_area_um2,653607
+depth_engine_160,core_area_um2,1.92388e+06
+depth_engine_160,die_area_um2,1.98631e+06
+depth_engine_160,excepted_endpoints,3080
+depth_engine_160,exceptions,18
+depth_engine_160,hold_slack_ns,0.016084
+depth_engine_160,max_delays_ns,6.25
+depth_engine_160,period_ns,6.25
+depth_engine_160,power_mw,27.0148
+depth_engine_160,setup_slack_ns,0.162069
+depth_engine_160,synth_cells,33624
+depth_engine_160,timed_endpoints,25577
+depth_engine_160,wire_length_um,2.39434e+06
