@@ -97,7 +97,9 @@ if { [llength $release] == 1 && [llength $resets] > 0 } {
     if { $path == "" } {
       puts "clock: reset $kind none"
     } else {
-      puts "clock: reset $kind [get_property $path slack] [get_full_name [get_property $path endpoint]]"
+      set points [get_property $path points]
+      set insertion [expr { [get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival] }]
+      puts "clock: reset $kind [get_property $path slack] $insertion [get_full_name [get_property $path endpoint]]"
     }
   }
   set depths {}
@@ -181,11 +183,11 @@ def judge(corner, log, clocks, problems):
                 problems.append(f"{corner}: no hold path into memory {fields[2]}")
             else:
                 holds[fields[2]] = (float(fields[3]), fields[4])
-        elif fields[1] == "reset" and fields[2] in ("recovery", "removal") and len(fields) in (4, 5):
+        elif fields[1] == "reset" and fields[2] in ("recovery", "removal") and len(fields) in (4, 6):
             if fields[3] == "none":
                 problems.append(f"{corner}: no {fields[2]} path from the core reset synchronizer")
             else:
-                resets[fields[2]] = (float(fields[3]), fields[4])
+                resets[fields[2]] = (float(fields[3]), fields[5], float(fields[4]))
         elif fields[1] == "reset" and fields[2] == "depth" and len(fields) == 6:
             resets["depth"] = (int(fields[3]), int(fields[4]), int(fields[5]))
         elif fields[1] == "missing":
@@ -299,7 +301,9 @@ def main():
             print(f"{corner:<6} core reset: {pins} RESET_B pins, {low} to {high} buffers after the test mux")
         for kind in ("recovery", "removal"):
             if kind in resets:
-                print(f"{corner:<6} core reset {kind}: {resets[kind][0]:.3f} ns at {resets[kind][1]}")
+                slack, pin, insertion = resets[kind]
+                print(f"{corner:<6} core reset {kind}: {slack:.3f} ns at {pin}, {insertion:.3f} ns from the "
+                      f"synchronizer's output")
 
     for problem in problems:
         print(f"clock_tree: {problem}")
