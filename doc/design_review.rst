@@ -180,3 +180,65 @@ sign-off configuration, ``depth_engine-eco1``, that cover each finding.
      - medium
      - No exception. The ECO's goals are 0 cells moved and 0 cells removed.
      - the frozen check of ``depth_engine-eco1``
+
+Release 1.2
+-----------
+
+The plan for release 1.2, the 160 MHz speed grade of release 1.1, was reviewed in the same way against the
+requirements, the plan, the released design and a timing session of release 1.0's layout at 6.25 ns. It was one
+reading, which worked concrete cases by hand and ran nothing. It showed five faults, and the plan was fixed as below.
+The last column names the runs and the checks of the grade's sign-off configuration, ``depth_engine_160``, that
+cover each finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - G1
+     - The accumulator loop was budgeted on the sign-off command's figures, while the loop target is the project's
+       loop check, which reads 0.29 to 0.32 ns less slack on the same paths. At 6.25 ns the loop check gives -0.024 ns
+       on release 1.0's layout and -0.033 ns on release 1.1's, and the build fails.
+     - high
+     - The target is the loop check at or above zero, about 4.6 ns for add, clamp and clear, and it runs at the
+       placement gate. The difference was traced to the cell Liberty (run 19), and the grade's sign-off reads the
+       kit's Liberty, so the command and the check give one figure.
+     - ``loop-slack`` on the grade's placed layout (``make grade-place-gate``) and on its final layout
+   * - G2
+     - The area room was counted from release 1.0 (3,857 um2) and so included the ECO's 1,998 um2. Against release
+       1.1 it is 1,859 um2, while a stronger clock tree took 8,400 um2 (run 8) and run 11 gained 0.9 ns for 4,900
+       um2.
+     - high
+     - An area table in the specification that the grade must fit, from a trial synthesis at 6.25 ns before any
+       layout, with the recovered area counted.
+     - the utilization check of ``depth_engine_160`` on the final layout
+   * - G3
+     - Fewer and stronger clock levels cannot close the failing paths. They share the tree down to a leaf above their
+       clock gates, which common path pessimism removal credits, so a shallower tree gains them at most 0.05 ns. The
+       banks are tapped at the ``clk`` port, so a cut in register insertion takes their 1.0 ns advance one for one,
+       and ``bank_t0l`` had only 0.04 ns of input hold at the fast corner.
+     - medium
+     - The released tree is kept. The paths are closed by synthesis at 6.25 ns and by placement.
+     - hold at the fast corner on every bank input, and the clock-tree check of ``depth_engine_160``
+   * - G4
+     - The pass-through pins lie at the heights of the stack rows, so moving a row vertically moves 144 pins and
+       breaks the drop-in.
+     - high
+     - The floorplan takes every pin from release 1.1's DEF, and a stack row may move only in x.
+     - ``make pins-check`` in CI before placement, the frozen ports, pins and pin order of ``depth_engine_160``, and
+       ``make lef-compare``
+   * - G5
+     - The reset tree was planned for about 5,300 sinks. The core reset reaches 1,308 ``RESET_B`` pins through 307
+       buffers, 31 of them in series, and a tree for 5,300 sinks would take about 7,000 um2.
+     - medium
+     - A tree of four levels for the ``RESET_B`` pins, with its depth, insertion, recovery at the slow corner and
+       removal at the fast corner recorded.
+     - recovery and removal slack in the sign-off of ``depth_engine_160``
+
+The reading's lesser observations were taken into the plan as well. The port budgets leave out the 0.31 ns setup of
+a scan flop, as in R11. The released tree has 10 levels with a clock gate, and the memory advance is 1.0 ns. The
+functional scan ports get a quarter of the period, 1.56 ns.

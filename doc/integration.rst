@@ -324,6 +324,29 @@ differences are:
 ``make release`` builds the hand-off of release 1.1 after that of release 1.0, from the same checkout, with the same
 checks, into ``build/handoff_eco1``.
 
+Release 1.2
+-----------
+
+Release 1.2 is a speed grade of release 1.1 with ``clk`` at 160 MHz (6.25 ns). Its function and registers are those
+of release 1.1, and it is laid out afresh with release 1.1's outline, pins, pin layers and pin order. Its GDS has the
+same outline and pins, and its abstract compares equal with release 1.1's in size, pins and blockage layers (``make
+lef-compare``), so the chip's floorplan and release 1.1's abstract serve both grades. The chip changes its ``clk``
+constraint and the files that it reads for the block. The differences are:
+
+- The clock constraint on ``clk`` is 6.25 ns. ``pclk`` and the shift mode are unchanged.
+- The port budgets in ns are unchanged (Clocks). The functional scan ports get 1.56 ns in and out, a quarter of the
+  period, and each reset's assertion and the bridge's crossings are bounded to 6.25 ns with clock latency ignored.
+- The grade has its own Liberty views at the slow and fast corners in both modes, with its own netlist, SPEF, SDC and
+  GDS, in ``build/handoff_160``. The chip reads these views for the grade, and clocks its interface registers at the
+  grade's mean register arrival of ``clk``, 1.468 ns at the slow corner in run 26 against release 1.1's 1.803 ns.
+- The scan chains are stitched afresh, with 749 or 750 flops in each ``clk`` chain and 89 in the ``pclk`` chain.
+- Power at 160 MHz on the sustained workload is 27.01 mW at the typical corner (run 26), 1.15 times release 1.1's, and
+  the block's static drop is 0.173% on VDD and 0.094% on VSS. The chip grid must hold every crossing within 3% less
+  that drop.
+
+``make release`` builds the hand-off of the grade after those of releases 1.0 and 1.1, from the same checkout, with
+the same checks and the abstract's comparison.
+
 Software
 --------
 

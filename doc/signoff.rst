@@ -7,19 +7,36 @@ parasitics. The design is signed off when the command gives SIGNOFF PASS and eve
 accepted, and the target ends with OPEN, only while it stands in ``signoff/pending``: under the command's key, or
 for an own check under the check's name alone. A row under which nothing fails is removed.
 
-The target signs off two levels in one call. The first is release 1.0 (``signoff/depth_engine.toml``), whose final
+The target signs off three levels in one call. The first is release 1.0 (``signoff/depth_engine.toml``), whose final
 DEF must have the digest in ``signoff/release_1_0.sha256``. The second is release 1.1 (``depth_engine-eco1``,
 ``signoff/depth_engine_eco1.toml``): ``make eco`` applies the ECO to the routed database of release 1.0, and the
 command and the own checks then judge the layout in ``build/eco1/final``, with the command's report and parasitics in
 ``build/signoff/depth_engine-eco1`` and the own checks' logs in ``build/own_checks_eco1``. An own check of the second
-level stands in ``signoff/pending`` under ``depth_engine-eco1.`` and its name. The target fails when either level
-fails or the digest differs.
+level stands in ``signoff/pending`` under ``depth_engine-eco1.`` and its name.
 
-Both levels run the same own checks. The design list of the second level is the patched copy's. The command takes
+The third level is release 1.2, the 160 MHz grade (``depth_engine_160``, ``signoff/depth_engine_160.toml``). Its
+configuration includes the locked ``signoff/depth_engine_160.limits.toml``, which holds release 1.0's limits with
+``clk`` at 6.25 ns, the shared ``signoff/depth_engine.common.toml`` and the supply feeds. Its ``[frozen]`` table
+starts from the routed DEF of release 1.1 (``build/eco1/final``) and keeps the ports, pins, pin order and outline. Its
+three corners (``slow_1p08V_125C``, ``typ_1p20V_25C``, ``fast_1p32V_m40C``) read the kit's cell Liberty, as the loop
+check, synthesis and the hand-off views do, in place of the command's default. ``make grade-final`` builds the layout
+in ``build/grade160/final``, the command's report and parasitics are in ``build/signoff/depth_engine_160``, and the
+own checks' logs in ``build/own_checks_160``. An own check of the third level stands in ``signoff/pending`` under
+``depth_engine_160.`` and its name. Before the grade, the target compares the pins of release 1.1's DEF with the
+grade's pin table (``make pins-check``).
+
+The target fails when any level fails, when the pin comparison fails, or when the final DEF of release 1.0 or 1.1
+differs from its digest (``signoff/release_1_0.sha256``, ``signoff/release_1_1.sha256``). ``make release`` writes
+three hand-off folders (``build/handoff``, ``build/handoff_eco1`` and ``build/handoff_160``) and fails unless the loop
+check of each level passes outright. For the grade it also checks the abstract against release 1.1's (``make
+lef-compare``).
+
+All three levels run the same own checks. The design list of the second level is the patched copy's, and that of
+the third is the same list with the 6.25 ns period, the grade's flow settings and its constraints. The command takes
 twelve bench runs at most, so the tests of the invalid-word count do not stand as runs of their own. The patch lets a
 run go on with a second test after the first has ended (``+then=``), and seven of the twelve released runs go on
 with one of the count's tests. The command's bench, gatesim, coverage and mutant checks therefore run the count's
-tests on the second level, at a release too.
+tests on the second and third levels, at a release too.
 
 .. list-table::
    :header-rows: 1

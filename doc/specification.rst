@@ -11,7 +11,8 @@ The Python reference model (``model/depth_model.py``) defines every format and r
 agree bit for bit on every output word. Ports and registers are specified in the interface document.
 
 This specification describes release 1.1, which adds a count of invalid output words to release 1.0. Release 1.1 is
-built as a change to the routed layout of release 1.0, as described under "Release 1.1".
+built as a change to the routed layout of release 1.0, as described under "Release 1.1". Release 1.2 is a second
+speed grade of release 1.1 at 160 MHz (6.25 ns), as described under "Release 1.2".
 
 Data flow
 ---------
@@ -612,5 +613,164 @@ copy's synthesis and RTL, and every own check runs on the database after the ECO
 break Metal1 spacing against existing wires, and Activ density is 0.29 points above its minimum, so DRC of the whole
 layout and density in every window are part of this sign-off.
 
-``make signoff`` rebuilds and signs off both release 1.0 and release 1.1. Release 1.1 hands off the views of the
+``make signoff`` rebuilds and signs off release 1.0 and release 1.1. Release 1.1 hands off the views of the
 database after the ECO.
+
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1's function at a core clock of 160 MHz (6.25 ns), synthesized and laid out afresh as a
+second speed grade of the same macro from release 1.1's patched copy (``make eco-source``), with no change to the RTL,
+testbench, model or vectors. ``scripts/grade_design.py`` writes its design list with the 6.25 ns period, the flow
+settings ``flow/grade160.mk`` and ``constraints/func_160.sdc``. ``make grade-TARGET`` runs any target of the Makefile
+in ``build/grade160`` with the grade's settings, and releases 1.0 and 1.1 keep building from the same checkout.
+``make signoff`` signs off all three releases, and ``make release`` hands off each.
+
+Targets
+~~~~~~~
+
+The core clock is 6.25 ns at the slow corner with on-chip variation. Every other target is that of release 1.0
+(``pclk`` 20 ns, shift 40 ns, uncertainty 0.22 ns setup and 0.05 ns hold, hold at the fast corner, port delays in ns,
+layers, 3% drop per rail, 16 cycles per pixel, loops at or above zero and 53% utilization within one point). The grade
+is a drop-in for release 1.1, with the same outline (1,781.28 x 1,115.10 um), pins, pin layers and pin order, so one
+abstract serves both grades. Its constraints stand beside the released ones (``func_160.sdc``, ``shift_160.sdc``,
+``interfaces_160.sdc``, ``crossings_160.sdc``). Every bound of one core period (the assertion of ``rst_n`` and
+``presetn``, the APB crossings) is 6.25 ns with clock latency ignored.
+
+Budgets at 6.25 ns
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget at the slow corner
+   * - accumulator loop
+     - the loop check must read at least zero, which leaves about 4.6 ns for add, clamp and clear
+   * - SRAM read
+     - 5.3 ns clock to data with 5% derate, 0.3 ns setup and 0.22 ns uncertainty take 6.09 ns, so the 1.0 ns memory
+       clock advance pays for the wire into the capture register
+   * - SRAM inputs
+     - up to 1.08 ns of setup and hold at the macro. The advance costs the setup side 1.0 ns and pays most of the
+       hold side.
+   * - sample input, phase output
+     - 2.8 ns from a north pin into the input register, 2.4 ns from the output register to a south pin
+   * - pass-through
+     - 2.1 ns from a west pin into the first stage, and from the second stage to an east pin
+   * - functional scan ports
+     - 1.56 ns, a quarter of the period
+
+A port's budget is 6.25 ns less its port delay, 0.22 ns uncertainty and the 0.31 ns setup of a scan flop. Placed
+timing must lie within -0.31 ns (5% of the period) before routing, and ``make place-gate`` also runs the loop check on
+the placed design. Release 1.0's layout timed at 6.25 ns gives WNS -0.071 ns and TNS -0.23 ns on 6 endpoints. The
+trial synthesis at 6.25 ns (run 20) meets the period by 0.11 ns on its estimate, and merges the count into the read
+multiplexer, so the ECO's merge gate is gone.
+
+Floorplan
+~~~~~~~~~
+
+The outline and the macro places are release 1.1's, and the stack rows do not move. The pass-through pins lie at the
+heights of the stack rows, so a row may move only in x. Every signal pin is taken from ``flow/pins_release_1_1.tsv``,
+which ``scripts/def_pins.py`` writes from release 1.1's routed DEF with the layer, edge and rectangle of each of the
+494 signal pins. ``make pins-check`` compares a DEF with the table, in CI on the grade's floorplan before placement
+and in ``make signoff`` on release 1.1's DEF. A moved pin was seen to fail it.
+
+Clock tree
+~~~~~~~~~~
+
+The released clock tree and its settings are kept (10 levels with a clock gate, memory taps 1.0 ns ahead of the
+register mean). The two paths that fail on release 1.0's layout at 6.25 ns share the tree down to a leaf above their
+clock gates, which common path pessimism removal credits, so a shallower tree gains them at most 0.05 ns. The stack
+banks are tapped at the ``clk`` port, so any cut in register insertion takes the same amount off their advance, and
+``bank_t0l`` had only 0.04 ns of input hold at the fast corner at the released advance. In run 21 the tree has 1,221
+cells, 1.764 to 1.884 ns latency and 119.7 ps skew.
+
+Core reset tree
+~~~~~~~~~~~~~~~
+
+The core reset reaches 1,324 ``RESET_B`` pins (release 1.0's 1,308 and the 16 count flops) and 2 other pins. The other
+flops have their reset pins tied high, and a tree for every register (about 5,300 sinks) would take about 7,000 um2. In release 1.0
+placement buffered it with 306 buffers (2,729 um2), up to 30 in series, which leaves +0.228 ns of recovery at 6.25 ns.
+``flow/reset_tree.tcl`` runs after global placement, finds the synchronizer ``u_core_reset`` and its test mux by
+query, removes the buffers that placement put on the release, and builds a tree by recursive bisection into groups of
+at most 8. Its four levels have 1, 3, 21 and 166 buffers (1,666 um2 in run 24), sized for a 0.35 ns slew at the slow corner, and
+the tree is dont_touch, because repair rebuilt chains of up to 22 buffers without it. Placed with ideal clocks,
+insertion is 1.45 to 2.04 ns, recovery +3.105 ns (slow) and removal +0.773 ns (fast). On run 24's layout with the
+sign-off parasitics of run 26, every ``RESET_B`` pin lies 6 buffers after the test mux (the tree's 4 levels and 2
+repeaters that repair put before its root), recovery is +3.253 ns at the slow corner and removal +0.643 ns at the fast
+corner (own check ``clock-tree``).
+
+Tie cells at the memories
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flow gives each tied memory input (BIST and delay pins) a tie cell of its own, 852 cells. ``flow/tie_share.tcl``
+runs after global placement and lets neighbouring pins of one memory share one, up to a fanout of 8. That leaves 114
+cells and returns about 5,360 um2. The shared cells are dont_touch, because repair restored one tie cell per pin
+without it (run 22).
+
+Cell Liberty
+~~~~~~~~~~~~
+
+On release 1.0's layout the loop check read about 0.3 ns less slack than the sign-off command. Both read the same
+layout, parasitics, constraints, derates and clock propagation, and differ only in the cell Liberty (run 19). The
+loop check, synthesis and the hand-off views read the kit's ``sg13g2_stdcell_slow_1p08V_125C.lib`` (revision 0.1.4),
+while the command's default and the flow's platform copy are revision 0.1.3. Revision 0.1.4 gives each input pin a
+capacitance range, and the timer takes the maximum on late paths. On the loop ``u_accum.u_f1_sum6.sum[2]`` to
+``sum[26]`` every stage's load is 7 to 12% higher and the data path 0.296 ns slower, +0.991 ns against +1.320 ns at
+7.27 ns. Revision 0.1.3 with only the pin capacitances of 0.1.4 gives +0.991 ns, and with only its delay tables +1.320
+ns. With revision 0.1.3 the loop check matches the command at all 675 accumulator endpoints.
+
+At 6.25 ns the loop check reads -0.029 ns on release 1.0's layout, against +0.300 ns with the command's library, and
+-0.028 ns on release 1.1's. The grade's sign-off therefore reads the kit's Liberty at all three corners, so the
+command and the loop check give one figure. Releases 1.0 and 1.1 keep their sign-off, because their DEFs must rebuild
+byte for byte.
+
+The grade's flow reads the platform's copy, as releases 1.0 and 1.1 do. With the kit's Liberty in the flow (runs 22
+and 22) the clock tree step chose buffers instead of inverters, and the tree grew by 4,900 um2. An inverter-only tree
+met the slew and load limits only when built for 2.6 times them, and was dropped. Setup at the slow corner read +0.270
+ns by the flow in those runs, against +0.551 ns in run 21.
+
+Area
+~~~~
+
+Standard cells may take 656,520 um2 (54.00% of the 1,923,883 um2 core less 382,377 um2 of macros), against 654,661 um2
+(53.90%) in release 1.1. The scan swap is that of the run-20 netlist, and the rest is what remains of the total.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Standard cells (um2)
+     - Run 21
+     - Run 24
+   * - trial synthesis (run 20)
+     - 530,674
+     - 530,674
+   * - scan swap, 5,335 flops
+     - 77,693
+     - 77,693
+   * - tie cells
+     - 10,676
+     - 5,320
+   * - core reset tree
+     - in the rest
+     - 1,666
+   * - clock tree
+     - 13,260
+     - 13,550
+   * - hold cells
+     - 4,168
+     - 4,179
+   * - repair and the rest
+     - 23,602
+     - 20,525
+   * - total (utilization)
+     - 660,073 (54.18%)
+     - 653,607 (53.85%)
+   * - margin to 656,520
+     - -3,553
+     - +2,913
+
+Run 21 has the released flow settings and misses the room. Runs 22 and 23 add the shared tie cells and the reset tree
+with the kit's Liberty in the flow, and reach 660,823 um2 (54.22%), since the clock tree and repair grow by more than
+the tie cells return (5,400 um2). Run 24 adds both with the platform's Liberty and recovers 6,466 um2 against
+run 21.

@@ -8,7 +8,10 @@ design (``make congestion``). From run 7 on the layout is routed, and timing is 
 layout with the built tree. Hold is then the worst of all corners, overflow counts the gcell edges that the flow's
 global route leaves over the layer reserve (none is short of tracks), and DRC is the router's count on the filled
 layout. Area is standard cells and macros, with every flop a scan flop. From run 14 on the figures are those of the
-release 1.1 ECO, and overflow is that of its incremental global route.
+release 1.1 ECO, and overflow is that of its incremental global route. From run 19 on they are those of release
+1.2, the 160 MHz grade at 6.25 ns (``runs/grade160.rst``): WNS and hold of runs 21 to 24 are the flow's own final
+figures (setup at the slow corner, hold at the fast corner), overflow counts the gcell edges over the layer reserve
+at the flow's global route, and from run 25 on the figures are those of sign-off with the kit's cell Liberty.
 
 .. list-table::
    :header-rows: 1
@@ -215,3 +218,83 @@ release 1.1 ECO, and overflow is that of its incremental global route.
      - not run
      - not run
      - Release 1.1
+   * - 19
+     - release 1.0's and 1.1's routed layouts
+     - timing sessions of the loop check against the sign-off command, one input changed at a time: the cell Liberty is the cause of the 0.3 ns
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - Run 19: the loop check against the command
+   * - 20
+     - 3e3e61a's sources (release 1.1's patched copy)
+     - synthesis at 6.25 ns: 33,630 cells, estimate met by 0.11 ns
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 913,051
+     - Run 20: trial synthesis at 6.25 ns
+   * - 21
+     - working tree before 9576df9
+     - GDS with the released flow settings; utilization 54.18%, over the room
+     - +0.551
+     - 0
+     - +0.092
+     - 3
+     - 0
+     - 1,042,450
+     - Runs 21 to 24: area
+   * - 22
+     - working tree before 9576df9
+     - GDS with the kit's Liberty in the flow, shared tie cells, reset tree; utilization 54.25%
+     - +0.154
+     - 0
+     - +0.094
+     - not read
+     - 0
+     - 1,043,677
+     - Runs 21 to 24: area
+   * - 23
+     - working tree before 9576df9
+     - GDS, as run 22 with the shared tie cells dont_touch; utilization 54.22%
+     - +0.270
+     - 0
+     - +0.081
+     - 12
+     - 0
+     - 1,043,200
+     - Runs 21 to 24: area
+   * - 24
+     - 9576df9
+     - GDS with the platform's Liberty in the flow, shared tie cells, reset tree; utilization 53.85%
+     - +0.424
+     - 0
+     - +0.099
+     - 3
+     - 0
+     - 1,035,984
+     - Runs 21 to 24: area
+   * - 25
+     - run 23's layout
+     - ``depth_engine_160``: 30 checks pass, record fails (no row yet); own utilization and clock-tree checks fail
+     - +0.298
+     - 0
+     - +0.046
+     - not read
+     - 0
+     - 1,043,200
+     - Run 25: sign-off of run 23's layout
+   * - 26
+     - 3e3e61a, run 24's layout
+     - ``depth_engine_160`` with ``--record``: SIGNOFF PASS (30 checks), own checks PASS
+     - +0.162
+     - 0
+     - +0.016
+     - 3
+     - 0
+     - 1,035,984
+     - Run 26: sign-off of run 24's layout
