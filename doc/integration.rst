@@ -338,10 +338,10 @@ constraint and the files that it reads for the block. The differences are:
   period, and each reset's assertion and the bridge's crossings are bounded to 6.25 ns with clock latency ignored.
 - The grade has its own Liberty views at the slow and fast corners in both modes, with its own netlist, SPEF, SDC and
   GDS, in ``build/handoff_160``. The chip reads these views for the grade, and clocks its interface registers at the
-  grade's mean register arrival of ``clk``, 1.468 ns at the slow corner in run 26 against release 1.1's 1.803 ns.
+  grade's mean register arrival of ``clk``, 1.467 ns at the slow corner in run 37 against release 1.1's 1.803 ns.
 - The scan chains are stitched afresh, with 749 or 750 flops in each ``clk`` chain and 89 in the ``pclk`` chain.
-- Power at 160 MHz on the sustained workload is 27.01 mW at the typical corner (run 26), 1.15 times release 1.1's, and
-  the block's static drop is 0.173% on VDD and 0.094% on VSS. The chip grid must hold every crossing within 3% less
+- Power at 160 MHz on the sustained workload is 27.04 mW at the typical corner (run 37), 1.15 times release 1.1's, and
+  the block's static drop is 0.171% on VDD and 0.092% on VSS. The chip grid must hold every crossing within 3% less
   that drop.
 
 ``make release`` builds the hand-off of the grade after those of releases 1.0 and 1.1, from the same checkout, with

@@ -683,22 +683,32 @@ register mean). The two paths that fail on release 1.0's layout at 6.25 ns share
 clock gates, which common path pessimism removal credits, so a shallower tree gains them at most 0.05 ns. The stack
 banks are tapped at the ``clk`` port, so any cut in register insertion takes the same amount off their advance, and
 ``bank_t0l`` had only 0.04 ns of input hold at the fast corner at the released advance. In run 21 the tree has 1,221
-cells, 1.764 to 1.884 ns latency and 119.7 ps skew.
+cells, 1.764 to 1.884 ns latency and 119.7 ps skew. In the released layout (runs 24 and 36) the same settings built a
+shallower tree of 1,162 cells, mostly inverters, with a mean register arrival of 1.467 ns at the slow corner and a
+skew of 0.192 ns at sign-off (run 37). The memories, tapped at the ``clk`` port, are then 0.74 to 0.94 ns ahead of the
+register mean, and hold repair puts about 80 delay cells on their inputs, within the area room.
+
+The scan ports' buffers stand by the chain ends, up to 1.45 mm from the pins in the east part of the south edge.
+After the clock tree each scan output buffer moves to its pin as ``sg13g2_buf_4`` (``flow/grade160_post_cts.tcl``),
+so that the long wire lies inside the block and the timing views agree with flat timing at these ports. The scan
+inputs' hold is repaired with 0.1 ns more than the flow's margin, because the flow reads it about 0.09 ns more
+optimistically than sign-off (runs 28 to 36 in the run records).
 
 Core reset tree
 ~~~~~~~~~~~~~~~
 
 The core reset reaches 1,324 ``RESET_B`` pins (release 1.0's 1,308 and the 16 count flops) and 2 other pins. The other
-flops have their reset pins tied high, and a tree for every register (about 5,300 sinks) would take about 7,000 um2. In release 1.0
-placement buffered it with 306 buffers (2,729 um2), up to 30 in series, which leaves +0.228 ns of recovery at 6.25 ns.
-``flow/reset_tree.tcl`` runs after global placement, finds the synchronizer ``u_core_reset`` and its test mux by
-query, removes the buffers that placement put on the release, and builds a tree by recursive bisection into groups of
-at most 8. Its four levels have 1, 3, 21 and 166 buffers (1,666 um2 in run 24), sized for a 0.35 ns slew at the slow corner, and
-the tree is dont_touch, because repair rebuilt chains of up to 22 buffers without it. Placed with ideal clocks,
-insertion is 1.45 to 2.04 ns, recovery +3.105 ns (slow) and removal +0.773 ns (fast). On run 24's layout with the
-sign-off parasitics of run 26, every ``RESET_B`` pin lies 6 buffers after the test mux (the tree's 4 levels and 2
-repeaters that repair put before its root), recovery is +3.253 ns at the slow corner and removal +0.643 ns at the fast
-corner (own check ``clock-tree``).
+flops have their reset pins tied high, and a tree for every register (about 5,300 sinks) would take about 7,000 um2.
+In release 1.0 placement buffered it with 306 buffers (2,729 um2), up to 30 in series, which leaves +0.228 ns of
+recovery at 6.25 ns. ``flow/reset_tree.tcl`` runs after global placement, finds the synchronizer ``u_core_reset`` and
+its test mux by query, removes the buffers that placement put on the release, and builds a tree by recursive bisection
+into groups of at most 8. Its four levels have 1, 3, 21 and 166 buffers (1,666 um2 in run 36), sized for a 0.35 ns
+slew at the slow corner, and the tree is dont_touch, because repair rebuilt chains of up to 22 buffers without it.
+Placed with ideal clocks, insertion is 1.45 to 2.04 ns, recovery +3.105 ns (slow) and removal +0.773 ns (fast). In the
+released layout, with the sign-off parasitics of run 37, every ``RESET_B`` pin lies 6 buffers after the test mux (the
+tree's 4 levels and 2 repeaters that repair put before its root). The release arrives 2.045 ns after the
+synchronizer's output at the slow corner, with +3.198 ns of recovery, and 0.563 ns after it at the fast corner, with
++0.643 ns of removal (own check ``clock-tree``).
 
 Tie cells at the memories
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -741,7 +751,7 @@ Standard cells may take 656,520 um2 (54.00% of the 1,923,883 um2 core less 382,3
 
    * - Standard cells (um2)
      - Run 21
-     - Run 24
+     - Run 36
    * - trial synthesis (run 20)
      - 530,674
      - 530,674
@@ -759,18 +769,19 @@ Standard cells may take 656,520 um2 (54.00% of the 1,923,883 um2 core less 382,3
      - 13,550
    * - hold cells
      - 4,168
-     - 4,179
+     - 4,093
    * - repair and the rest
      - 23,602
-     - 20,525
+     - 20,598
    * - total (utilization)
      - 660,073 (54.18%)
-     - 653,607 (53.85%)
+     - 653,594 (53.85%)
    * - margin to 656,520
      - -3,553
-     - +2,913
+     - +2,926
 
 Run 21 has the released flow settings and misses the room. Runs 22 and 23 add the shared tie cells and the reset tree
 with the kit's Liberty in the flow, and reach 660,823 um2 (54.22%), since the clock tree and repair grow by more than
-the tie cells return (5,400 um2). Run 24 adds both with the platform's Liberty and recovers 6,466 um2 against
-run 21.
+the tie cells return (5,400 um2). Run 24 adds both with the platform's Liberty and recovers 6,466 um2 against run 21,
+and run 36, the released layout, moves the scan output buffers to their pins after the clock tree and ends 6,479 um2
+below run 21.

@@ -190,8 +190,106 @@ Seven of the eight comparisons passed, and one failed::
 The scan ports' buffers stood by the chain ends, not by the pins in the east part of the south edge:
 ``scan_in[6]``'s input buffer 1.45 mm from its pin, so that the chip's driver drove the whole wire, and a
 ``sg13g2_buf_1`` 1.24 mm from ``scan_out[7]``. The views lump such a wire into a pin load, so they timed these ports 49
-and 17.5 ps away from flat timing. Run 28 moves each scan input buffer to its pin and gives every scan port buffer
-``sg13g2_buf_4`` after the clock tree (``flow/grade160_post_cts.tcl``).
+and 17.5 ps away from flat timing. Run 27, ``make release SIGNOFF_ARGS=--release`` from a clean checkout of 3e3e61a,
+had started and was stopped by hand during release 1.0's sign-off, since it would have failed at the same check.
 
-Run 27, ``make release SIGNOFF_ARGS=--release`` from a clean checkout of 3e3e61a, had started and was stopped by hand
-during release 1.0's sign-off, since it would have failed at the same views check.
+Runs 28 to 38: the scan port buffers
+------------------------------------
+
+Run 28 moved each scan input buffer to its pin and gave every scan port buffer ``sg13g2_buf_4`` after the clock tree
+(``flow/grade160_post_cts.tcl``). ``scan_in[6]`` then read back within 6.5 ps, but ``scan_out[7]`` still differed by
+18.2 ps with an ideal ramp at the slow corner in shift mode. Its buffer, now ``sg13g2_buf_4``, still stood by the
+chain end and drove 194 fF of wire to the pin with a 0.35 ns slew::
+
+    port_buffer10489/X (sg13g2_buf_4)   cap 0.1942   slew 0.3185   1.5914
+    scan_out[7] (out)                                slew 0.3527   1.6752
+
+Run 29 (``make release`` from a clean checkout of 7b1736a) and run 30 (the sign-off of run 28's layout) were stopped
+by hand. Run 31 moves every scan port buffer to its pin, so that the long scan wires lie inside the block, where the
+views time them as flat timing does. All eight comparisons then passed::
+
+    views check slow func driver: PASS, worst -6.6 ps at apb_pready setup (tolerance 50 ps)
+    views check slow func ramp: PASS, worst -3.7 ps at apb_psel setup (tolerance 10 ps)
+    views check slow shift driver: PASS, worst +8.4 ps at scan_out[1] hold (tolerance 50 ps)
+    views check slow shift ramp: PASS, worst +7.0 ps at scan_out[1] hold (tolerance 10 ps)
+    views check fast func driver: PASS, worst -3.9 ps at apb_pready setup (tolerance 50 ps)
+    views check fast func ramp: PASS, worst -2.3 ps at apb_psel setup (tolerance 10 ps)
+    views check fast shift driver: PASS, worst -4.4 ps at scan_out[5] setup (tolerance 50 ps)
+    views check fast shift ramp: PASS, worst -2.3 ps at apb_psel setup (tolerance 10 ps)
+    lef: compared with build/eco1/final/depth_engine.lef, 496 pins there
+    lef: PASS, 494 signal pins, 1781.28 x 1115.1 um, 0 timing views, 0 faults
+
+Run 32, the sign-off of run 31's layout, then failed on one hold path at the fast corner, in both modes::
+
+    SIGNOFF FAIL depth_engine_160 (not signed off): 29 passed; failed: slack
+    fail hold/func/fast_1p32V_m40C: -0.019268 ns (at least 0), scan_in[5] to u_accum.set_sum3[6]$_DFF_P_/SCD
+    fail hold/shift/fast_1p32V_m40C: -0.019268 ns (at least 0), scan_in[5] to u_accum.set_sum3[6]$_DFF_P_/SCD
+
+The input buffer of ``scan_in[5]``, now ``sg13g2_buf_4`` at its pin, drove the long wire to the chain's first flop
+faster than the chip's driver had (+0.016 ns in run 26). The flow's last hold repair read +0.075 ns there with the
+platform's Liberty. Run 33, ``make release SIGNOFF_ARGS=--release`` from a clean checkout of 43fbf42, was stopped by
+hand after releases 1.0 and 1.1 had passed (below), since the grade would have failed the same way.
+
+Run 34 moved only the scan output buffers and left the input buffers where placement put them, as in run 24. A sign-off
+of the timing groups alone (``--only slack,electrical,clocks,parasitics``, run 35) still missed hold there by 6.8 ps::
+
+    fail hold/func/fast_1p32V_m40C: -0.006785 ns (at least 0), scan_in[5] to u_accum.set_sum3[6]$_DFF_P_/SCD
+
+The flow reads hold on the scan inputs' paths about 0.09 ns more optimistically than sign-off, which reads the kit's
+Liberty with its smaller minimum pin capacitances. The other port paths have more room at sign-off (``s_axis_tdata``
++0.025 ns, ``apb_pwdata`` +0.057 ns). Run 36 keeps run 34's change and makes the scan inputs' minimum delay 0.1 ns
+earlier for the rest of the flow after the clock tree, so that hold repair pads them by that much more (2 cells). The
+timing groups of sign-off then passed (run 38)::
+
+    PASS  slack        39 of 39 items passed, 62 s
+    PASS  clocks       16 of 16 items passed, 158 s
+    figures: period_ns=6.25 setup_slack_ns=0.14936 hold_slack_ns=0.031573
+
+and so did the views and the abstract::
+
+    views check slow func driver: PASS, worst +35.5 ps at scan_in[6] hold (tolerance 50 ps)
+    views check slow shift ramp: PASS, worst +6.7 ps at scan_out[1] hold (tolerance 10 ps)
+    views check: PASS
+    lef: compared with build/eco1/final/depth_engine.lef, 496 pins there
+    lef: PASS, 494 signal pins, 1781.28 x 1115.1 um, 0 timing views, 0 faults
+
+Run 36 is the layout of release 1.2. Its cells take 653,594 um2 (53.85%). The worst ``clk`` path at each step, by the
+flow's own reports (slow corner, the platform's Liberty):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Setup (ns)
+     - Worst endpoint
+     - What follows
+   * - placement, ideal clocks
+     - +0.054
+     - ``u_stack.g_access[3].capture_word[41]``, a stack read
+     - the memory taps of the clock tree give the read 0.7 to 0.9 ns
+   * - clock tree
+     - +0.361
+     - ``u_solver.g_multiplier[1].u_multiplier.partial_high[25]``
+     - repair at global route
+   * - global route
+     - +0.578
+     - ``u_cordic0.z[19]``, a CORDIC iteration
+     - detailed routing
+   * - final
+     - +0.406
+     - ``u_product.sin_low[31]``, the product stage
+     - the sign-off reads the kit's Liberty: +0.149 ns (run 38)
+
+The placement gate passed at +0.054 ns against -0.31 ns, and the loop check on the placed design read +0.721 ns
+(``make grade-place-gate``; runs 24 to 36 share the placement, since the changes come after the clock tree). The ECO
+stage found nothing to repair (hold +0.012 ns at the fast corner by its own extraction, with the earlier scan input
+delay), and the router and antenna checks were clean.
+
+Run 37: release 1.2
+-------------------
+
+``make release SIGNOFF_ARGS=--release`` from a clean checkout of 4b7d8c2 built run 36's layout again byte for byte
+and gave SIGNOFF PASS with the release bars on all three levels, with every own check and the three hand-off folders
+(record "Release 1.2"). Its grade figures: setup +0.149 ns (slow, ``u_product.sin_low[31]``), hold +0.032 ns (fast,
+``s_axis_tdata[52]``) and +0.171 ns (slow), loops +0.545 ns, ``clk`` skew 0.192 ns and insertion 1.467 ns, the worst
+memory input hold +0.085 ns at the fast corner (``bank_t1l``), 27.04 mW, drop 0.171% (VDD).

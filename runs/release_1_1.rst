@@ -205,15 +205,23 @@ purpose. A count that
 wraps instead of saturating read 0x0000 at 65,536 words (``count_saturate`` failed, 3 errors). A count that stops at
 0xFFFE read 0xFFFE at 65,535 and at 65,536 words (``count_limit`` and ``count_saturate`` failed, 3 errors each).
 
+The whole sign-off with the release bars then ran on the new design list twice, in run 33 (clean checkout of 43fbf42,
+stopped by hand before the grade) and in run 37 (clean checkout of 4b7d8c2, the release of 1.2). Both rebuilt release
+1.1's DEF with its digest (``build/eco1/final/depth_engine.def: OK``) and gave::
+
+    SIGNOFF PASS depth_engine-eco1: 30 passed; not applicable: lock, rebuilt, levels, faults
+    signoff depth_engine-eco1: PASS, the command PASS, the own checks PASS
+
+with mutants 93.3% (28 of 30) and 95% (19 of 20), the survivors release 1.0's 12, 34 and 98, coverage 98.9% and 98.2%,
+gatesim on the synthesized and the final netlist, and 44.7 s (run 33) and 36.8 s (run 37) of RTL simulation. The own
+clock-tree check of run 33 also recorded release 1.1's core reset: 1 to 30 buffers after the test mux, recovery +1.054
+ns at the slow corner with the release arriving 5.243 ns after the synchronizer's output, and removal +0.291 ns at the
+fast corner.
+
 Not run, and weaknesses:
 
-- ``--release`` together with ``--only``, which the command refuses ("a release runs every check: drop --only"). The
-  release bars were therefore not seen on the new design list.
-- Gatesim on the ECO's routed netlist. On the same tree, ``--only gatesim`` with a scratch configuration that names
-  only the patched synthesis passed every run from three random starts and from all ones on the synthesized netlist
-  (220 s, about 95 s a start for the run that goes on with ``count_limit``), and could not build the final netlist
-  without the database.
-- The layout checks, which need the ECO's database, and a whole sign-off.
+- ``--release`` together with ``--only``, which the command refuses ("a release runs every check: drop --only"), so
+  run 18 could not show the release bars. Runs 33 and 37 show them in whole sign-offs.
 - The bench now takes 45 s in all, over the 40 s that the command asks for, and the three tallies cost 37 of them.
 - The second run of ``count_resets`` used to start from random register values (``+verilator+rand+reset+2``). It now
   follows the resync test, after a reset of both sides.

@@ -298,3 +298,124 @@ at the flow's global route, and from run 25 on the figures are those of sign-off
      - 0
      - 1,035,984
      - Run 26: sign-off of run 24's layout
+   * - 27
+     - 3e3e61a, clean checkout
+     - ``make release SIGNOFF_ARGS=--release``, stopped by hand in release 1.0's sign-off: the grade's views of run 24's layout had failed the read-back at ``scan_out[7]`` in the working build
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - Run 26: sign-off of run 24's layout
+   * - 28
+     - working tree before 7b1736a
+     - GDS, run 24 with the scan input buffers at their pins and the scan port buffers of ``sg13g2_buf_4``; views read back, ``scan_out[7]`` still 18.2 ps off
+     - +0.415
+     - 0
+     - +0.096
+     - not read
+     - 0
+     - 1,035,866
+     - Runs 28 to 38: the scan port buffers
+   * - 29
+     - 7b1736a, clean checkout
+     - ``make release SIGNOFF_ARGS=--release``, stopped by hand in release 1.0's flow
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - Runs 28 to 38: the scan port buffers
+   * - 30
+     - run 28's layout
+     - ``depth_engine_160``, stopped by hand
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - Runs 28 to 38: the scan port buffers
+   * - 31
+     - 43fbf42
+     - GDS with every scan port buffer at its pin; all eight view read-backs and both abstract checks pass
+     - +0.405
+     - 0
+     - +0.086
+     - 1
+     - 0
+     - 1,036,035
+     - Runs 28 to 38: the scan port buffers
+   * - 32
+     - run 31's layout
+     - ``depth_engine_160`` with ``--record``: 29 checks pass, slack fails on hold at the fast corner, ``scan_in[5]`` -0.019 ns; every own check passes (loops +0.553 ns)
+     - +0.154
+     - 0
+     - -0.019
+     - 1
+     - 0
+     - 1,036,035
+     - Runs 28 to 38: the scan port buffers
+   * - 33
+     - 43fbf42, clean checkout
+     - ``make release SIGNOFF_ARGS=--release``: SIGNOFF PASS with the release bars on ``depth_engine`` (29) and ``depth_engine-eco1`` (30), own checks PASS on both; stopped by hand before the grade
+     - +0.756
+     - 0
+     - +0.081
+     - 13
+     - 0
+     - 1,037,038
+     - Runs 28 to 38: the scan port buffers
+   * - 34
+     - working tree before 4b7d8c2
+     - GDS with the scan output buffers alone at their pins
+     - +0.415
+     - 0
+     - +0.096
+     - not read
+     - 0
+     - not read
+     - Runs 28 to 38: the scan port buffers
+   * - 35
+     - run 34's layout
+     - ``depth_engine_160 --only slack,electrical,clocks,parasitics``: hold fails at ``scan_in[5]`` by 6.8 ps
+     - +0.151
+     - 0
+     - -0.007
+     - not read
+     - not run
+     - not read
+     - Runs 28 to 38: the scan port buffers
+   * - 36
+     - 4b7d8c2
+     - GDS with the scan inputs' hold repaired 0.1 ns further; views, abstract and pins checks pass
+     - +0.406
+     - 0
+     - +0.039
+     - 2
+     - 0
+     - 1,035,971
+     - Runs 28 to 38: the scan port buffers
+   * - 37
+     - 4b7d8c2, clean checkout
+     - ``make release SIGNOFF_ARGS=--release``: SIGNOFF PASS with the release bars on all three levels (29, 30, 30),
+       own checks PASS, views of all three read back, three hand-off folders; release 1.2
+     - +0.149
+     - 0
+     - +0.032
+     - 2
+     - 0
+     - 1,035,971
+     - Release 1.2
+   * - 38
+     - run 36's layout
+     - ``depth_engine_160 --only slack,electrical,clocks,parasitics``: all pass
+     - +0.149
+     - 0
+     - +0.032
+     - 2
+     - not run
+     - 1,035,971
+     - Runs 28 to 38: the scan port buffers
