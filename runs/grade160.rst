@@ -288,6 +288,12 @@ delay), and the router and antenna checks were clean.
 Run 37: release 1.2
 -------------------
 
+.. figure:: grade160_units.png
+   :width: 600
+
+   The layout of release 1.2 (run 36, rebuilt byte for byte by run 37), with the standard cells coloured by unit
+   (``make grade-picture-units``).
+
 ``make release SIGNOFF_ARGS=--release`` from a clean checkout of 4b7d8c2 built run 36's layout again byte for byte
 and gave SIGNOFF PASS with the release bars on all three levels, with every own check and the three hand-off folders
 (record "Release 1.2"). Its grade figures: setup +0.149 ns (slow, ``u_product.sin_low[31]``), hold +0.032 ns (fast,
