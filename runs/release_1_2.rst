@@ -173,8 +173,9 @@ What was not checked
 
 - The bench's runs take 45 s in all, over the 40 s after which the command notes that gatesim and mutants slow down,
   because the count's tests follow seven released runs (``+then=``) under the command's limit of twelve runs.
-- DRC at a release runs the kit's main rules (590). The extra rules ran clean in the sign-offs of runs 25, 26 and 32,
-  on earlier layouts of the grade, and not on the released layout.
+- DRC at a release runs the kit's main rules (590). Run 39 (``signoff run signoff/depth_engine_160.toml --only
+  drc``) ran all 862 rules on run 36's GDS, whose DEF is byte for byte run 37's, and found no marker (``PASS  drc  3 of
+  3 items passed``). The GDS of run 37 itself, whose header carries another date, was not run with the extra rules.
 - Density is the own check's, with TM2.c left to the chip grid. The views' minimum period and pulse widths are not
   compared with flat timing, as for releases 1.0 and 1.1.
 - The grade's figures in ``runs/signoff.csv`` are those of run 26 (run 24's layout). Run 37's figures lie within the

@@ -419,3 +419,13 @@ at the flow's global route, and from run 25 on the figures are those of sign-off
      - not run
      - 1,035,971
      - Runs 28 to 38: the scan port buffers
+   * - 39
+     - run 36's layout
+     - ``depth_engine_160 --only drc``: all 862 rules of the kit, main and extra, no marker
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0
+     - 1,035,971
+     - Release 1.2
