@@ -736,7 +736,7 @@ command and the loop check give one figure. Releases 1.0 and 1.1 keep their sign
 byte for byte.
 
 The grade's flow reads the platform's copy, as releases 1.0 and 1.1 do. With the kit's Liberty in the flow (runs 22
-and 22) the clock tree step chose buffers instead of inverters, and the tree grew by 4,900 um2. An inverter-only tree
+and 23) the clock tree step chose buffers instead of inverters, and the tree grew by 4,900 um2. An inverter-only tree
 met the slew and load limits only when built for 2.6 times them, and was dropped. Setup at the slow corner read +0.270
 ns by the flow in those runs, against +0.551 ns in run 21.
 

@@ -28,7 +28,8 @@ name = "scan_out*"
 modes = ["func"]
 output_ns = [0.0, 1.56]
 
-# the kit's cell Liberty, as in the grade's synthesis and layout, the loop check and the hand-off views
+# the kit's cell Liberty, as in the grade's synthesis, the loop check and the hand-off views; the grade's layout
+# of release 1.2 was repaired on the flow platform's earlier revision
 [[corner]]
 name = "slow_1p08V_125C"
 lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
