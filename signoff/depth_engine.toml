@@ -1,4 +1,5 @@
-include = ["signoff/depth_engine.limits.toml", "signoff/depth_engine.feeds.toml", "signoff/depth_engine.common.toml"]
+include = ["signoff/depth_engine.limits.toml", "signoff/depth_engine.feeds.toml", "signoff/depth_engine.common.toml",
+  "signoff/depth_engine.kit_liberty.toml"]
 design = "design.json"
 
 [files]

@@ -1,4 +1,5 @@
-include = ["signoff/depth_engine_160.limits.toml", "signoff/depth_engine.feeds.toml", "signoff/depth_engine.common.toml"]
+include = ["signoff/depth_engine_160.limits.toml", "signoff/depth_engine.feeds.toml", "signoff/depth_engine.common.toml",
+  "signoff/depth_engine.kit_liberty.toml"]
 name = "depth_engine_160"
 
 # release 1.1's patched sources, with the core clock of the grade, written by make grade-source
@@ -27,20 +28,6 @@ input_ns = [0.0, 1.56]
 name = "scan_out*"
 modes = ["func"]
 output_ns = [0.0, 1.56]
-
-# the kit's cell Liberty, as in the grade's synthesis, the loop check and the hand-off views; the grade's layout
-# of release 1.2 was repaired on the flow platform's earlier revision
-[[corner]]
-name = "slow_1p08V_125C"
-lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
-
-[[corner]]
-name = "typ_1p20V_25C"
-lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
-
-[[corner]]
-name = "fast_1p32V_m40C"
-lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
 
 # a drop-in for release 1.1: the chip sees the same outline, ports, pins and pin order, so one abstract serves both
 [frozen]
