@@ -60,3 +60,14 @@ equiv: $(EQUIV_NETLIST) | $(SYNTH_NETLIST)
 		tools/equiv.yaml.in > $(EQUIV_DIR)/job.yaml
 	cd $(EQUIV_DIR) && $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; tail -5 run.log; \
 		echo "equivalence of $(EQUIV_NETLIST): exit $$status"; exit $$status
+
+# the router's own estimate of crosstalk on a final layout: every net ahead of a set or reset pin, every tie net
+# and every memory input, read with the kit's cell Liberty
+CROSSTALK_REPORT ?= $(FINAL_DIR)/$(TOP).crosstalk.rpt
+.PHONY: crosstalk-report
+crosstalk-report:
+	CROSSTALK_SLOW_LIBS="$(SLOW_LIBERTY)" CROSSTALK_FAST_LIBS="$(FAST_LIBERTY)" CORNERS="slow fast" CAP_MARGIN=15 \
+	CROSSTALK_ODB=$(FLOW_RESULTS)/6_final.odb CROSSTALK_SDC=$(FLOW_RESULTS)/6_final.sdc \
+	CROSSTALK_REPORT=$(CROSSTALK_REPORT) $(PNR) -threads 4 -exit tools/crosstalk_session.tcl \
+		> $(CROSSTALK_REPORT:.rpt=.log) 2>&1 || (tail -20 $(CROSSTALK_REPORT:.rpt=.log); exit 1)
+	tail -1 $(CROSSTALK_REPORT)
