@@ -367,6 +367,10 @@ release: views signoff
 	$(MAKE) --no-print-directory grade-view-files grade-views-check grade-check-lef lef-compare
 	grep -E '^loop-slack PASS' $(GRADE_OWN_DIR)/own_checks.log || { echo "release: the loop check of release 1.2 did not pass"; exit 1; }
 	$(MAKE) --no-print-directory grade-handoff
+	$(MAKE) --no-print-directory crosstalk-report
+	$(MAKE) --no-print-directory crosstalk-report $(ECO_LEVEL)
+	$(MAKE) --no-print-directory grade-crosstalk-report grade-timing-spread
+	$(MAKE) --no-print-directory power-report
 
 # sign-off of the final layout: the sign-off command on every group in both modes, then the project's own checks
 # on the same layout, netlist and parasitics. Every own check runs even after a miss. A miss passes only while
@@ -581,3 +585,44 @@ pins-check:
 lef-compare:
 	python3 scripts/check_lef.py --lef $(GRADE_DIR)/final/$(TOP).lef --tech-lef $(PLATFORM_LEF)/sg13g2_tech.lef \
 		--top $(TOP) --size $(FLOORPLAN_OUTLINE) --same-as $(ECO_FINAL)/$(TOP).lef
+
+# the flow's timer on the ECO stage's corner-scaled parasitics, one session a mode and corner, against the sign-off
+# command's slack at the same endpoints, with the cell Liberty that the flow read (the platform's revision 0.1.3)
+# and with the sign-off's (the kit's 0.1.4): make grade-timing-spread
+SPREAD_WORK ?= $(FINAL_DIR)/timing_spread
+.PHONY: timing-spread
+timing-spread:
+	for cells in platform kit; do \
+		python3 scripts/timing_spread.py --layout $(FINAL_DIR)/$(TOP).def --parasitics $(FLOW_RESULTS)/eco \
+			--signoff $(SIGNOFF_OUT) --liberty $$cells --work $(SPREAD_WORK)_$$cells --timer $(OPENROAD_EXE) \
+			--mode func=$(MODE_SDC_func) --mode shift=$(MODE_SDC_shift) > $(SPREAD_WORK)_$$cells.log || exit 1; \
+		cat $(SPREAD_WORK)_$$cells.log; \
+	done
+
+# power on the workload by unit and kind, and the memories' power from their access counts and the Liberty
+# energies, from the sign-off command's output of all three levels
+POWER_LEVELS := 1.0=build/signoff/$(TOP) 1.1=build/signoff/$(TOP)-eco1 grade=build/signoff/$(TOP)_160
+.PHONY: power-report
+power-report:
+	mkdir -p build/power_report
+	for level in $(POWER_LEVELS); do \
+		python3 scripts/power_breakdown.py $${level#*=} > build/power_report/breakdown_$${level%%=*}.txt || exit 1; \
+	done
+	python3 scripts/memory_power.py $(POWER_LEVELS) | tee build/power_report/memories.txt
+
+# a trial clock tree on the placed database with the kit's cell Liberty, as the flow's tree stage builds it up to
+# the memory taps, with no repair: make grade-tree-trial TRIAL_CTS_ARGS="..."
+TRIAL_DIR ?= build/tree_trial
+TRIAL_CTS_ARGS ?= $(call flow_setting,CTS_ARGS)
+.PHONY: tree-trial
+tree-trial:
+	mkdir -p $(TRIAL_DIR)
+	TRIAL_DIR=$(abspath $(TRIAL_DIR)) TRIAL_ODB=$(FLOW_RESULTS)/3_place.odb TRIAL_SDC=$(FLOW_RESULTS)/3_place.sdc \
+	CORNERS="slow fast" SLOW_LIB_FILES="$(SLOW_LIBERTY)" FAST_LIB_FILES="$(FAST_LIBERTY)" \
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 FLOW_DIR=$(CURDIR)/flow CONSTRAINTS_SDC=$(CURDIR)/$(FLOW_SDC) \
+	DONT_USE_CELLS="sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2" CELL_PAD_IN_SITES_DETAIL_PLACEMENT=0 \
+	SRAM_CLOCK_ADVANCE=$(call flow_setting,SRAM_CLOCK_ADVANCE) SRAM_CLOCK_BUFFER=$(call flow_setting,SRAM_CLOCK_BUFFER) \
+	HOLD_SLACK_MARGIN=$(call flow_setting,HOLD_SLACK_MARGIN) CTS_ARGS='$(TRIAL_CTS_ARGS)' \
+		$(OPENROAD_EXE) -threads 4 -exit flow/tree_trial.tcl > $(TRIAL_DIR)/trial.log 2>&1 \
+		|| (tail -20 $(TRIAL_DIR)/trial.log; exit 1)
+	cat $(TRIAL_DIR)/summary.txt
