@@ -402,6 +402,7 @@ signoff: final
 	$(MAKE) --no-print-directory pins-check PINS_DEF=$(ECO_FINAL)/$(TOP).def || status=1; \
 	$(MAKE) --no-print-directory grade-place-gate || { echo "signoff: the 160 MHz grade missed its placement gate"; status=1; }; \
 	$(MAKE) --no-print-directory grade-final || { echo "signoff: the layout of the 160 MHz grade failed"; status=1; }; \
+	sha256sum -c $(GRADE_DIGEST) || { echo "signoff: the grade's DEF is not release 1.2's"; status=1; }; \
 	$(MAKE) --no-print-directory grade-signoff-level || status=1; \
 	grep -h '^signoff' $(OWN_DIR)/verdict.log $(ECO_OWN_DIR)/verdict.log $(GRADE_OWN_DIR)/verdict.log 2>/dev/null; \
 	if [ $$status -ne 0 ]; then echo "signoff: FAIL"; fi; \
@@ -484,6 +485,7 @@ own-clock-tree:
 # and the cells that its netlist adds are put into a copy of the routed database in a flow variant of its own.
 RELEASE_DIGEST := signoff/release_1_0.sha256
 ECO_DIGEST := signoff/release_1_1.sha256
+GRADE_DIGEST := signoff/release_1_2.sha256
 ECO_PATCH := eco/invalid_count.patch
 ECO_DIR := build/eco1
 ECO_SOURCE := $(ECO_DIR)/source

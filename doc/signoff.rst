@@ -17,19 +17,25 @@ level stands in ``signoff/pending`` under ``depth_engine-eco1.`` and its name.
 The third level is release 1.2, the 160 MHz grade (``depth_engine_160``, ``signoff/depth_engine_160.toml``). Its
 configuration includes the locked ``signoff/depth_engine_160.limits.toml``, which holds release 1.0's limits with
 ``clk`` at 6.25 ns, the shared ``signoff/depth_engine.common.toml`` and the supply feeds. Its ``[frozen]`` table
-starts from the routed DEF of release 1.1 (``build/eco1/final``) and keeps the ports, pins, pin order and outline. Its
-three corners (``slow_1p08V_125C``, ``typ_1p20V_25C``, ``fast_1p32V_m40C``) read the kit's cell Liberty, as the loop
-check, synthesis and the hand-off views do, in place of the command's default. ``make grade-final`` builds the layout
+starts from the routed DEF of release 1.1 (``build/eco1/final``) and keeps the ports, pins, pin order and outline. Every
+level reads the kit's cell Liberty at its three corners (``slow_1p08V_125C``, ``typ_1p20V_25C``,
+``fast_1p32V_m40C``) from ``signoff/depth_engine.kit_liberty.toml``, as the loop check, synthesis and the hand-off
+views do, in place of the command's default, the flow platform's earlier revision. Releases 1.0 and 1.1 were signed
+off on that default until release 1.3. ``make grade-final`` builds the layout
 in ``build/grade160/final``, the command's report and parasitics are in ``build/signoff/depth_engine_160``, and the
 own checks' logs in ``build/own_checks_160``. An own check of the third level stands in ``signoff/pending`` under
 ``depth_engine_160.`` and its name. Before the grade, the target compares the pins of release 1.1's DEF with the
 grade's pin table (``make pins-check``).
 
-The target fails when any level fails, when the pin comparison fails, or when the final DEF of release 1.0 or 1.1
-differs from its digest (``signoff/release_1_0.sha256``, ``signoff/release_1_1.sha256``). ``make release`` writes
+The target fails when any level fails, when the pin comparison fails, or when the final DEF of release 1.0, 1.1 or
+1.2 differs from its digest (``signoff/release_1_0.sha256``, ``signoff/release_1_1.sha256``,
+``signoff/release_1_2.sha256``). ``make release`` writes
 three hand-off folders (``build/handoff``, ``build/handoff_eco1`` and ``build/handoff_160``) and fails unless the loop
 check of each level passes outright. For the grade it also checks the abstract against release 1.1's (``make
-lef-compare``).
+lef-compare``). It ends with the router's crosstalk estimate on each level's final layout (``make crosstalk-report``),
+the grade's flow timing against its sign-off at the worst endpoints (``make grade-timing-spread``) and the power of
+each level by unit and kind with the memories' estimate (``make power-report``). These give figures for the records
+and fail only where an input is missing or cannot be read.
 
 All three levels run the same own checks. The design list of the second level is the patched copy's, and that of
 the third is the same list with the 6.25 ns period, the grade's flow settings and its constraints. The command takes
