@@ -242,3 +242,61 @@ cover each finding.
 The reading's lesser observations were taken into the plan as well. The port budgets leave out the 0.31 ns setup of
 a scan flop, as in R11. The released tree has 10 levels with a clock gate, and the memory advance is 1.0 ns. The
 functional scan ports get a quarter of the period, 1.56 ns.
+
+Release 1.3
+-----------
+
+The plan for release 1.3, one revision of the cell Liberty under every timing decision, was reviewed in one reading
+against the requirements, the plan, the project's documents and run records and both Liberty revisions. It worked
+concrete cases by hand and ran nothing, and showed five faults. The plan was fixed as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - L1
+     - Switching the sign-off library of releases 1.0 and 1.1 moves their setup figure by more than the record check's
+       2% of 7.27 ns (release 1.0: +0.949 to +0.671 ns), so ``make signoff`` fails on both levels with nothing wrong.
+     - high
+     - After the switch the record is written once from a clean checkout and committed. The releases' own records
+       keep their revision 0.1.3 figures, and every table names the revision.
+     - the record check of the release run
+   * - L2
+     - A released level that failed on revision 0.1.4 would stand on the pending list, which a release run refuses,
+       and release 1.1 differs from release 1.0 by 193 ps of setup and 137 ps of reset recovery, so it cannot be
+       assumed to follow it.
+     - high
+     - Each released layout is signed off whole on revision 0.1.4 first, and its configuration switches only if that
+       run passes. Otherwise it stays on revision 0.1.3, and a repair is an ECO of its own.
+     - runs 40 and 41
+   * - L3
+     - None of the measures planned for the grade's area was shown to fit: the tree may take 320 um2 more than on
+       revision 0.1.3 while inverter inputs read 10 to 16% heavier, an inverter-only tree needed 2.6 times the
+       limits, and the recovery step changed nothing at a margin above the worst slack.
+     - high
+     - Trial trees and recovery at margins below the worst slack on run 23's placement, measured into the area table.
+       The layout goes ahead only with about 1,000 um2 of the room left, and release 1.2's layout stays the grade
+       otherwise.
+     - runs 42 to 48 and the utilization check; release 1.2's layout stays the grade
+   * - L4
+     - The aim of 30 ps between the flow's and the sign-off's timing was already missed with one library (fast hold
+       +0.081 against +0.046 ns in run 23), because the flow's final report times one nominal extraction at both
+       corners in one mode, and two worst slacks may lie on different endpoints.
+     - medium
+     - The flow's timing is read on the ECO stage's corner-scaled parasitics in both modes at both corners and
+       compared with sign-off at the same 100 worst endpoints of each; a miss is a correlation figure.
+     - ``make grade-timing-spread``, run 49
+   * - L5
+     - Each stack bank reads under 0.1 mW of power, while a pixel's 8 writes and 8 reads take 690 pJ by the macro's
+       Liberty against 832 pJ for its 32 table reads, so the figures given to the chip would be about 4 mW low at
+       137.5 MHz. The power cap copied release 1.2's figure with no tolerance.
+     - medium
+     - The cause is confirmed from the pin activities, and the memories' power from the workload's access counts is
+       given beside the command's as an estimate. The cap carries the record check's 2%.
+     - ``make power-report``, run 50; the workload runs at about a quarter of the full pixel rate, so the
+       undercount is 2.06 mW at 137.5 MHz

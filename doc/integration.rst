@@ -347,6 +347,89 @@ constraint and the files that it reads for the block. The differences are:
 ``make release`` builds the hand-off of the grade after those of releases 1.0 and 1.1, from the same checkout, with
 the same checks and the abstract's comparison.
 
+Release 1.3
+-----------
+
+Release 1.3 changes no layout and no view: the GDS, LEF, netlist, SPEF and SDC of releases 1.0, 1.1 and 1.2 are
+those of their releases. Every sign-off now reads the kit's cell Liberty, the revision with which the chip is timed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Layout (placement, clock tree, repair)
+     - Sign-off
+     - Liberty views handed over
+   * - 1.0
+     - flow platform's revision 0.1.3
+     - kit's revision 0.1.4 (0.1.3 until release 1.3)
+     - kit's revision 0.1.4
+   * - 1.1
+     - flow platform's revision 0.1.3
+     - kit's revision 0.1.4 (0.1.3 until release 1.3)
+     - kit's revision 0.1.4
+   * - 1.2, the 160 MHz grade
+     - flow platform's revision 0.1.3
+     - kit's revision 0.1.4
+     - kit's revision 0.1.4
+
+On revision 0.1.4 release 1.0 meets setup by +0.671 ns (+0.949 ns on 0.1.3) and hold at the fast corner by +0.027 ns
+(+0.081 ns), and release 1.1 by +0.579 ns (+0.756 ns) and +0.028 ns (+0.081 ns), runs 40 and 41. The views already
+came from revision 0.1.4, so the chip's timing of the block does not change.
+
+Power on the sustained workload at the typical corner, by the sign-off command and with the memories' power from
+their access counts (estimate). The command weights the memories' clock pin energy by independent enable
+probabilities and so undercounts their accesses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mW
+     - Release 1.0, 137.5 MHz
+     - Release 1.1, 137.5 MHz
+     - Release 1.2, 160 MHz
+   * - flip-flops (pass-through aside)
+     - 6.38
+     - 6.38
+     - 6.96
+   * - pass-through registers
+     - 2.92
+     - 2.92
+     - 3.38
+   * - clock tree
+     - 4.18
+     - 4.19
+     - 4.90
+   * - other buffers and inverters, logic, fill
+     - 4.54
+     - 4.54
+     - 5.05
+   * - memories, by the command
+     - 5.70
+     - 5.70
+     - 6.75
+   * - total, by the command
+     - 23.71
+     - 23.73
+     - 27.04
+   * - memories, from access counts (estimate)
+     - 7.75
+     - 7.75
+     - 8.96
+   * - total with that estimate
+     - 25.77
+     - 25.79
+     - 29.24
+
+The workload delivers pixels at about a quarter of the full rate. At one pixel every 16 cycles the four stack banks
+take about 5.9 mW at 137.5 MHz and 6.9 mW at 160 MHz, and the two gamma tables, which read on every cycle, 7.2 and
+8.3 mW (estimate). The chip's supply planning should use these figures for the memories.
+
+The router estimates that switching neighbours could push three address inputs of ``u_lin_s.table`` (four in
+release 1.2) over its slew aim of 0.357 ns (up to 0.380 ns in releases 1.0 and 1.1, 0.416 ns in release 1.2), within the
+macro's limit of 0.595 ns. In release 1.2 it also estimates that three nets of the core reset tree could move by up
+to 0.68 of the supply, and the memories' test enables share tie cells with other tied pins.
+
 Software
 --------
 

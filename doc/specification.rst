@@ -732,8 +732,8 @@ ns. With revision 0.1.3 the loop check matches the command at all 675 accumulato
 
 At 6.25 ns the loop check reads -0.029 ns on release 1.0's layout, against +0.300 ns with the command's library, and
 -0.028 ns on release 1.1's. The grade's sign-off therefore reads the kit's Liberty at all three corners, so the
-command and the loop check give one figure. Releases 1.0 and 1.1 keep their sign-off, because their DEFs must rebuild
-byte for byte.
+command and the loop check give one figure. From release 1.3 on every level signs off on the kit's Liberty (Release
+1.3).
 
 The grade's flow reads the platform's copy, as releases 1.0 and 1.1 do. With the kit's Liberty in the flow (runs 22
 and 23) the clock tree step chose buffers instead of inverters, and the tree grew by 4,900 um2. An inverter-only tree
@@ -785,3 +785,83 @@ with the kit's Liberty in the flow, and reach 660,823 um2 (54.22%), since the cl
 the tie cells return (5,400 um2). Run 24 adds both with the platform's Liberty and recovers 6,466 um2 against run 21,
 and run 36, the released layout, moves the scan output buffers to their pins after the clock tree and ends 6,479 um2
 below run 21.
+
+Release 1.3
+-----------
+
+Release 1.3 puts one revision of the cell Liberty, the kit's 0.1.4, under every sign-off. The layouts of releases
+1.0, 1.1 and 1.2 do not change, and their DEF digests stay those of their releases.
+
+Sign-off of releases 1.0 and 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both released layouts passed every check of the sign-off command with its release bars on revision 0.1.4, and every
+own check, save the record check, whose figures had been recorded on revision 0.1.3 (runs 40 and 41). Their
+configurations therefore read the kit's Liberty at the three corners, as the grade's does, from the shared
+``signoff/depth_engine.kit_liberty.toml``, and ``runs/signoff.csv`` is recorded again. On revision 0.1.4 release 1.0
+meets setup by +0.671 ns and hold by +0.027 ns at the fast corner, and release 1.1 by +0.579 ns and +0.028 ns.
+
+The grade's layout
+~~~~~~~~~~~~~~~~~~
+
+A layout of the grade with revision 0.1.4 at every stage of the flow was tried and set aside (runs 42 to 48). Under
+that revision an inverter's input reads 10 to 16% heavier on late paths, so the tree builder takes buffers and the
+tree grows by about 3,100 um2. Recovery after the tree returns about 1,200 um2, but the repair on the global routes
+takes it back, and a second recovery there broke the memory input paths on the extracted layout. The measured areas,
+against release 1.2 (run 36):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Standard cells (um2)
+     - Run 36 (release 1.2)
+     - Run 42 (revision 0.1.4)
+   * - trial synthesis (run 20)
+     - 530,674
+     - 530,674
+   * - scan swap, 5,335 flops
+     - 77,693
+     - 77,693
+   * - tie cells
+     - 5,320
+     - 5,276
+   * - core reset tree
+     - 1,666
+     - 1,666
+   * - clock tree, buffers only
+     - 13,550
+     - 16,663
+   * - hold cells
+     - 4,093
+     - 4,425
+   * - repair and the rest, after recovery
+     - 20,598
+     - 19,901
+   * - total (utilization)
+     - 653,594 (53.85%)
+     - 656,298 (53.99%)
+   * - margin to 656,520
+     - +2,926
+     - +222
+
+Run 42 leaves 222 um2 of the room, not the 1,000 um2 needed for the crosstalk fixes (below) and the spread between
+runs, and its tree's skew read 0.256 ns at the slow corner, over the project's 0.22 ns. Release 1.2's layout stays the
+grade, signed off on revision 0.1.4 since release 1.2, and its flow keeps revision 0.1.3.
+
+Crosstalk
+~~~~~~~~~
+
+The router's estimate of crosstalk is recorded for every net ahead of a set or reset pin, every tie net and every
+memory input of each released layout (``make crosstalk-report``). In releases 1.0 and 1.1 three addresses of
+``u_lin_s.table`` exceed the router's slew aim of 0.357 ns by up to 0.023 ns, within the macro's limit of 0.595 ns. In
+release 1.2 three nets of the core reset tree could move by 0.62 to 0.68 of the supply, 108 shared tie cells serve
+more than one memory pin each, and four table addresses exceed the slew aim by up to 0.059 ns. The memories' test
+enables (``A_BIST_EN``) are among the shared tie pins.
+
+Power
+~~~~~
+
+The command's workload power undercounts the stack banks' accesses, because it weights their clock pin energy,
+conditioned on three enables that the wrapper derives from one another, by independent probabilities. From the
+workload's access counts and the macro Liberty's energies the memories take 7.75 mW at 137.5 MHz and 8.96 mW at 160
+MHz, against 5.70 and 6.75 mW by the command (estimate, run record "Power by unit and kind, and the memories' power").

@@ -11,7 +11,9 @@ layout. Area is standard cells and macros, with every flop a scan flop. From run
 release 1.1 ECO, and overflow is that of its incremental global route. From run 19 on they are those of release
 1.2, the 160 MHz grade at 6.25 ns (``runs/grade160.rst``): WNS and hold of runs 21 to 24 are the flow's own final
 figures (setup at the slow corner, hold at the fast corner), overflow counts the gcell edges over the layer reserve
-at the flow's global route, and from run 25 on the figures are those of sign-off with the kit's cell Liberty.
+at the flow's global route, and from run 25 on the figures are those of sign-off with the kit's cell Liberty. Runs 40
+to 51 belong to release 1.3 (``runs/kit_liberty.rst``, ``runs/grade160_kit.rst``): figures marked (flow) are the
+flow's own, at its ECO stage or on its global routes.
 
 .. list-table::
    :header-rows: 1
@@ -429,3 +431,123 @@ at the flow's global route, and from run 25 on the figures are those of sign-off
      - 0
      - 1,035,971
      - Release 1.2
+   * - 40
+     - release 1.0's layout (5f748d1c...)
+     - whole sign-off with the release bars on the kit's Liberty: 29 passed, record failed (setup recorded on revision 0.1.3); own checks PASS
+     - +0.671
+     - 0
+     - +0.027
+     - not run
+     - 0
+     - 1,035,040
+     - Releases 1.0 and 1.1 on the kit's cell Liberty
+   * - 41
+     - release 1.1's layout (db4c76e4...)
+     - whole sign-off with the release bars on the kit's Liberty: 30 passed, record failed; own checks PASS
+     - +0.579
+     - 0
+     - +0.028
+     - not run
+     - 0
+     - 1,037,038
+     - Releases 1.0 and 1.1 on the kit's cell Liberty
+   * - 42
+     - grade, kit's Liberty in the flow
+     - GDS; buffers-only tree, recovery after the tree; utilization 53.99% (222 um2 inside the room), clock-tree skew 0.256 ns (FAIL)
+     - +0.252
+     - 0
+     - +0.088
+     - not counted
+     - 0
+     - 1,038,675
+     - The grade on the kit's cell Liberty
+   * - 43
+     - same
+     - clock tree; fixes at global placement; stopped by a script error, 657,497 um2 of cells before recovery
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not measured
+     - The grade on the kit's cell Liberty
+   * - 44
+     - releases 1.0 and 1.1's layouts
+     - ``--only slack,electrical,clocks,power,ir`` on the platform's Liberty, for the revision tables
+     - +0.949, +0.756
+     - 0
+     - +0.081
+     - not run
+     - not run
+     - as runs 40 and 41
+     - Releases 1.0 and 1.1 on the kit's cell Liberty
+   * - 45
+     - grade, kit's Liberty in the flow
+     - ECO stage failed: recovery on the global routes left -0.603 ns at a table's read enable
+     - -0.603 (flow)
+     - not counted
+     - +0.038 (flow)
+     - not counted
+     - not run
+     - not measured
+     - The grade on the kit's cell Liberty
+   * - 46
+     - same
+     - ECO stage failed as run 45 (-0.531 ns)
+     - -0.531 (flow)
+     - not counted
+     - +0.062 (flow)
+     - not counted
+     - not run
+     - not measured
+     - The grade on the kit's cell Liberty
+   * - 47
+     - run 23's placement
+     - trial clock trees, no repair: buffers only 16,663 um2, skew 0.104 ns
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not measured
+     - The grade on the kit's cell Liberty
+   * - 48
+     - run 23's tree and run 42's global routes
+     - recovery trials at setup margins 0 to 0.25 ns: at most -1,586 um2
+     - +0.172 to +0.362 (flow)
+     - 0
+     - +0.095 to +0.101 (flow)
+     - not run
+     - not run
+     - not measured
+     - The grade on the kit's cell Liberty
+   * - 49
+     - run 36's and run 23's layouts
+     - ``--only slack`` and the flow's timer at the same endpoints
+     - +0.149, +0.298
+     - 0
+     - +0.032, +0.046
+     - not run
+     - not run
+     - as runs 36 and 23
+     - The grade on the kit's cell Liberty
+   * - 50
+     - run 36's layout
+     - ``--only power``: 27.04 mW; power by unit and kind, memories' estimate
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 1,035,971
+     - Power by unit and kind, and the memories' power
+   * - 51
+     - the three released layouts
+     - the router's crosstalk estimate (``make crosstalk-report``)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - as released
+     - Crosstalk estimates of the released layouts
