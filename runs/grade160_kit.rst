@@ -186,6 +186,62 @@ carry up to 50% more wire capacitance. Reset nets still read 0.63 to 0.67 of the
 ns or of ``sg13g2_buf_16``, and the router flags every shared tie cell that holds more than one memory pin, so a tie
 cell for each such pin would take about 5,360 um2.
 
+Run 42 against release 1.2
+--------------------------
+
+Run 42 is the only layout of these runs that reached GDS. Its sign-off (``--only slack,electrical,clocks``, all
+pass) and own checks ran on its own parasitics. Power, the drop, DRC and LVS were not run on it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 (run 37, flow on 0.1.3)
+     - Run 42 (flow on 0.1.4)
+   * - setup, slow, func and shift
+     - +0.149, +3.440 ns
+     - +0.252, +3.312 ns
+   * - hold, fast and slow
+     - +0.032, +0.171 ns
+     - +0.088, +0.280 ns
+   * - accumulator loops (own check)
+     - +0.545 ns
+     - +0.566 ns
+   * - utilization (rows in the specification's area table)
+     - 53.85%, 653,594 um2
+     - 53.99%, 656,298 um2
+   * - clock insertion and skew, ``clk``, slow (own check)
+     - 1.467, 0.192 ns
+     - 1.948, 0.256 ns (over 0.22 ns)
+   * - memory clock advance, slow
+     - 0.74 to 0.94 ns
+     - 1.06 to 1.33 ns
+   * - core reset: buffers after the test mux, recovery (slow), removal (fast)
+     - 6, +3.198, +0.643 ns
+     - 5, +3.371, +0.595 ns
+   * - cells placed (own picture's count, fill aside)
+     - 39,120
+     - 39,006
+   * - clock slew, typical
+     - 111 ps
+     - 115 ps
+   * - flow against sign-off, largest spread at slow setup and fast hold
+     - 0.246 and 0.064 ns (flow on 0.1.3)
+     - 0.149 and 0.066 ns
+   * - power, drop, DRC, LVS
+     - 27.04 mW, 0.171% and 0.092%, clean, clean
+     - not run
+
+On run 42, with revision 0.1.4 on both sides, the fast corner's hold agrees within 10 ps on the input ports, and the
+largest fast-hold spread (0.066 ns) lies on output ports, where the flow's timer takes another reference register
+for the port budget. Slow setup reads 0.086 ns low on average, the ECO stage's extraction.
+
+.. figure:: grade160_kit_units.png
+   :width: 600
+
+   Run 42's layout, with the standard cells coloured by unit (``scripts/picture_units.py`` through ``make
+   picture-units`` on run 42's DEF).
+
 What limits the grade on revision 0.1.4
 ---------------------------------------
 
