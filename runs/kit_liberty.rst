@@ -24,8 +24,30 @@ both layouts: loops +0.996 ns and +0.987 ns (the loop check read revision 0.1.4 
 utilization, top metal, clock tree and density.
 
 Both levels therefore sign off on revision 0.1.4 from release 1.3 on: the three levels include
-``signoff/depth_engine.kit_liberty.toml``, and ``runs/signoff.csv`` is recorded again once from a clean checkout. The
-layouts do not change, and ``make signoff`` still checks their DEF digests.
+``signoff/depth_engine.kit_liberty.toml`` (commit a869fb9). The layouts do not change, and ``make signoff`` still
+checks their DEF digests.
+
+Run 52: the record
+------------------
+
+``make signoff SIGNOFF_ARGS=--record`` ran once from a clean checkout of a869fb9 with an empty home folder and took
+131 minutes. It rebuilt all three layouts with their released DEF digests (the grade's c9481ac9... as well) and wrote
+``runs/signoff.csv``::
+
+    build/final/depth_engine.def: OK
+    SIGNOFF PASS depth_engine: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+    signoff depth_engine: PASS, the command PASS, the own checks PASS
+    build/eco1/final/depth_engine.def: OK
+    SIGNOFF PASS depth_engine-eco1: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+    signoff depth_engine-eco1: PASS, the command PASS, the own checks PASS
+    pins: PASS, 494 signal pins of build/eco1/final/depth_engine.def match flow/pins_release_1_1.tsv
+    place gate: PASS, setup 0.054 ns at the slow corner, gate -0.31 ns
+    SIGNOFF PASS depth_engine_160: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+    signoff depth_engine_160: PASS, the command PASS, the own checks PASS
+
+The recorded figures moved for releases 1.0 and 1.1 to their revision 0.1.4 values, and for the grade from run 26's
+layout to release 1.2's (setup +0.162 to +0.149 ns, hold +0.016 to +0.032 ns, 653,607 to 653,594 um2). The file was
+committed as 070b83e.
 
 Run 44: the same layouts on revision 0.1.3
 ------------------------------------------

@@ -551,3 +551,23 @@ flow's own, at its ECO stage or on its global routes.
      - not run
      - as released
      - Crosstalk estimates of the released layouts
+   * - 52
+     - a869fb9, clean checkout
+     - ``make signoff SIGNOFF_ARGS=--record``: SIGNOFF PASS on all three levels on the kit's Liberty (28, 29, 29, record left out), own checks PASS, DEF digests of releases 1.0, 1.1 and 1.2; ``runs/signoff.csv`` written (131 min)
+     - +0.671, +0.579, +0.149
+     - 0
+     - +0.027, +0.028, +0.032
+     - as released
+     - 0
+     - as released
+     - Releases 1.0 and 1.1 on the kit's cell Liberty
+   * - 53
+     - b0ef493, clean checkout
+     - ``.ci/run`` with an empty home folder: pass in 1,220 s, beside run 52
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - Releases 1.0 and 1.1 on the kit's cell Liberty
