@@ -795,8 +795,8 @@ Release 1.3 puts one revision of the cell Liberty, the kit's 0.1.4, under every 
 Sign-off of releases 1.0 and 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Both released layouts passed every check of the sign-off command with its release bars on revision 0.1.4, and every
-own check, save the record check, whose figures had been recorded on revision 0.1.3 (runs 40 and 41). Their
+Both released layouts passed every own check and, on revision 0.1.4 with the release bars, every check of the
+sign-off command but the record check, whose figures had been recorded on revision 0.1.3 (runs 40 and 41). Their
 configurations therefore read the kit's Liberty at the three corners, as the grade's does, from the shared
 ``signoff/depth_engine.kit_liberty.toml``, and ``runs/signoff.csv`` is recorded again. On revision 0.1.4 release 1.0
 meets setup by +0.671 ns and hold by +0.027 ns at the fast corner, and release 1.1 by +0.579 ns and +0.028 ns.
