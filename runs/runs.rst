@@ -571,3 +571,13 @@ flow's own, at its ECO stage or on its global routes.
      - not run
      - not run
      - Releases 1.0 and 1.1 on the kit's cell Liberty
+   * - 54
+     - 070b83e, clean checkout
+     - ``make release SIGNOFF_ARGS=--release``: SIGNOFF PASS with the release bars on all three levels on the kit's Liberty (29, 30, 30), own checks PASS, the three DEF digests, views of all three read back, three hand-off folders, crosstalk reports, the grade's spread and the power report (119 min); release 1.3
+     - +0.671, +0.579, +0.149
+     - 0
+     - +0.027, +0.028, +0.032
+     - as released
+     - 0
+     - as released
+     - Release 1.3
