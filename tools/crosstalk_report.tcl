@@ -10,6 +10,7 @@ set tie_cells {sg13g2_tielo sg13g2_tiehi}
 set resets [dict create]
 set ties [dict create]
 set memory_pins {}
+set reset_starts {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   foreach iterm [$inst getITerms] {
@@ -23,27 +24,43 @@ foreach inst [$block getInsts] {
     if { [lsearch -exact $tie_cells [$master getName]] >= 0 && [$iterm isOutputSignal] } {
       dict set ties [$net getName] $net
     }
-    if { [lsearch -exact $reset_pins [[$iterm getMTerm] getName]] >= 0 } {
-      # back through buffers and inverters to the first other driver
-      while { $net != "NULL" && ![dict exists $resets [$net getName]] } {
-        dict set resets [$net getName] $net
-        set driver [$net getFirstOutput]
-        if { $driver == "NULL" } {
-          break
-        }
-        set cell [lindex [get_lib_cells -quiet */[[[$driver getInst] getMaster] getName]] 0]
-        if { $cell == "" || !([get_property $cell is_buffer] || [get_property $cell is_inverter]) } {
-          break
-        }
-        set net "NULL"
-        foreach pin [[$driver getInst] getITerms] {
-          if { [$pin isInputSignal] } {
-            set net [$pin getNet]
-          }
-        }
-      }
+    if { [lsearch -exact $reset_pins [[$iterm getMTerm] getName]] >= 0 && $net != "NULL" } {
+      lappend reset_starts $net
     }
   }
+}
+# back from the set and reset pins through buffers and inverters, and through the test muxes to their data and
+# select inputs: the synchronizer's output and the test mode ahead of every reset pin in functional mode
+set pending $reset_starts
+set test_muxes [dict create]
+while { [llength $pending] > 0 } {
+  set pending [lassign $pending net]
+  if { [dict exists $resets [$net getName]] } {
+    continue
+  }
+  dict set resets [$net getName] $net
+  set driver [$net getFirstOutput]
+  if { $driver == "NULL" } {
+    continue
+  }
+  set master [[[$driver getInst] getMaster] getName]
+  set cell [lindex [get_lib_cells -quiet */$master] 0]
+  set repeater [expr { $cell != "" && ([get_property $cell is_buffer] || [get_property $cell is_inverter]) }]
+  set mux [string match sg13g2_mux2_* $master]
+  if { !$repeater && !$mux } {
+    continue
+  }
+  if { $mux } {
+    dict set test_muxes [[$driver getInst] getName] 1
+  }
+  foreach pin [[$driver getInst] getITerms] {
+    if { [$pin isInputSignal] && [$pin getNet] != "NULL" } {
+      lappend pending [$pin getNet]
+    }
+  }
+}
+if { [dict size $test_muxes] == 0 } {
+  utl::error FLW 959 "crosstalk report: the trace from the reset pins passed no test mux"
 }
 if { [dict size $resets] == 0 || [llength $memory_pins] == 0 } {
   utl::error FLW 951 "crosstalk report: [dict size $resets] reset nets and [llength $memory_pins] memory pins found"
@@ -54,9 +71,24 @@ set memory_nets [dict create]
 foreach iterm $memory_pins {
   dict set memory_nets [[$iterm getNet] getName] [$iterm getNet]
 }
+# A net whose pins lie within a few microns may have no global route; any other net without wire fails.
+set short_span [expr { 10 * [$block getDbUnitsPerMicron] }]
+set short_nets {}
 foreach name [lsort -unique [concat [dict keys $resets] [dict keys $ties] [dict keys $memory_nets]]] {
   if { [get_property [get_nets $name] wire_capacitance] <= 0.0 } {
-    utl::error FLW 952 "crosstalk report: $name has no wire parasitics, so its estimate can't be read"
+    set net [$block findNet $name]
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      lappend xs [$box xMin] [$box xMax]
+      lappend ys [$box yMin] [$box yMax]
+    }
+    set span [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+    if { $span > $short_span || [llength [$net getBTerms]] > 0 } {
+      utl::error FLW 952 "crosstalk report: $name has no wire parasitics, so its estimate can't be read"
+    }
+    lappend short_nets $name
   }
 }
 
@@ -92,18 +124,30 @@ foreach iterm $memory_pins {
   lappend memory_rows [concat [list [[$iterm getNet] getName] $pin_name] [dict get $readings $pin_name]]
 }
 
-# shared ties by their pins of blocks
+# shared ties by their pins of blocks, and of those the memory pins that act in functional mode: the write bit
+# mask, the BIST enable and the delay pins
 set tie_limit 1
 set tie_rows {}
+set functional_patterns {A_BM* A_BIST_EN A_DLY}
+set functional_shared 0
 dict for {name net} $ties {
   set block_pins 0
+  set functional 0
   foreach iterm [$net getITerms] {
     if { [$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock] } {
       incr block_pins
+      foreach pattern $functional_patterns {
+        if { [string match $pattern [[$iterm getMTerm] getName]] } {
+          incr functional
+        }
+      }
     }
   }
+  if { $functional > 0 && $block_pins > $tie_limit } {
+    incr functional_shared
+  }
   set wire [expr { [get_property [get_nets $name] wire_capacitance] * 1e3 }]
-  lappend tie_rows [list $name [expr { [$net getITermCount] - 1 }] $block_pins $wire]
+  lappend tie_rows [list $name [expr { [$net getITermCount] - 1 }] $block_pins $wire $functional]
 }
 
 # The repair names only the worst net of a kind, so reset and tie nets are held under dont_touch in a trial
@@ -228,9 +272,9 @@ foreach name [lsort [dict keys $resets]] {
   }
 }
 foreach row [lsort -index 0 $tie_rows] {
-  lassign $row name loads block_pins wire
+  lassign $row name loads block_pins wire functional
   puts $stream [format $row_format $name tie $block_pins $tie_limit [expr { $block_pins > $tie_limit ? "over" : "ok" }] \
-    [format "pins of blocks, %d loads, %.1f fF wire" $loads $wire]]
+    [format "pins of blocks, %d acting in functional mode, %d loads, %.1f fF wire" $functional $loads $wire]]
 }
 foreach row [lsort -index 1 $memory_rows] {
   lassign $row name pin slew aim
@@ -238,11 +282,14 @@ foreach row [lsort -index 1 $memory_rows] {
     [expr { $slew > $aim ? "over" : "ok" }] "ns slew at $pin"]
 }
 set reset_worst [expr { $first_count == 0 ? "" : [lindex [lsort -real -decreasing -index 0 [dict values $flips]] 0 0] }]
-set summary [format "summary: reset %d nets, %d over, worst %s; tie %d nets, %d over %d pins of blocks%s;\
-  memory %d pins, %d over the slew aim, worst %.3f ns at %s" \
-  [dict size $resets] $first_count [expr { $reset_worst == "" ? "within" : $reset_worst }] \
+set summary [format "summary: reset %d nets through %d test muxes, %d over, worst %s; tie %d nets, %d over %d pins of blocks%s,\
+  %d of them with a pin acting in functional mode; memory %d pins, %d over the slew aim, worst %.3f ns at %s" \
+  [dict size $resets] [dict size $test_muxes] $first_count [expr { $reset_worst == "" ? "within" : $reset_worst }] \
   [llength $tie_rows] [llength $tie_over] $tie_limit [expr { $tie_stated == "" ? "" : " (repair: $tie_stated)" }] \
-  [llength $memory_rows] [llength $memory_over] [lindex $memory_worst 2] [lindex $memory_worst 1]]
+  $functional_shared [llength $memory_rows] [llength $memory_over] [lindex $memory_worst 2] [lindex $memory_worst 1]]
+foreach name $short_nets {
+  puts $stream "note: $name has no global route, its pins lie within 10 um"
+}
 puts $stream $summary
 close $stream
 utl::info FLW 958 "crosstalk report: $summary"

@@ -71,3 +71,15 @@ crosstalk-report:
 	CROSSTALK_REPORT=$(CROSSTALK_REPORT) $(PNR) -threads 4 -exit tools/crosstalk_session.tcl \
 		> $(CROSSTALK_REPORT:.rpt=.log) 2>&1 || (tail -20 $(CROSSTALK_REPORT:.rpt=.log); exit 1)
 	tail -1 $(CROSSTALK_REPORT)
+
+# coupling over total capacitance on a final layout, from the router's extraction with couplings by pairs of nets:
+# every net ahead of a set or reset pin, every tie net of a memory pin that acts in functional mode, every memory
+# address net
+COUPLING_REPORT ?= $(FINAL_DIR)/$(TOP).coupling.rpt
+.PHONY: coupling-report
+coupling-report:
+	COUPLING_SLOW_LIBS="$(SLOW_LIBERTY)" COUPLING_FAST_LIBS="$(FAST_LIBERTY)" COUPLING_RCX_RULES=$(EXTRACTION_RULES) \
+	COUPLING_ODB=$(FLOW_RESULTS)/6_final.odb COUPLING_SDC=$(FLOW_RESULTS)/6_final.sdc \
+	COUPLING_REPORT=$(abspath $(COUPLING_REPORT)) $(PNR) -threads 4 -exit tools/coupling_session.tcl \
+		> $(COUPLING_REPORT:.rpt=.log) 2>&1 || (tail -20 $(COUPLING_REPORT:.rpt=.log); exit 1)
+	tail -4 $(COUPLING_REPORT)
