@@ -125,12 +125,20 @@ picture: place
 		$(OPENROAD) -gui -no_splash -no_settings flow/picture.tcl > build/picture.log 2>&1
 	test -s build/layout.png
 
-# detailed placement takes seconds more, and gives the checks below a legal placement
-.PHONY: ci
+# detailed placement takes seconds more, and gives the checks below a legal placement. The command's checks of the
+# RTL and bench of releases 1.0 and 1.1 run beside the layout checks, each in a folder of its own.
+.PHONY: ci ci-rtl ci-eco-rtl ci-layout
 ci:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage --out build/signoff/ci
 	$(MAKE) --no-print-directory eco-source
+	$(MAKE) --no-print-directory -j 3 --output-sync=target ci-rtl ci-eco-rtl ci-layout
+
+ci-rtl:
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage --out build/signoff/ci
+
+ci-eco-rtl:
 	signoff run signoff/$(TOP)_eco1.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_eco1
+
+ci-layout:
 	$(MAKE) --no-print-directory xcheck
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory place
@@ -364,12 +372,13 @@ release: views signoff
 	$(MAKE) --no-print-directory view-files views-check check-lef $(ECO_LEVEL) $(ECO_VIEWS)
 	grep -E '^loop-slack PASS' $(ECO_OWN_DIR)/own_checks.log || { echo "release: the loop check of release 1.1 did not pass"; exit 1; }
 	$(MAKE) --no-print-directory handoff $(ECO_LEVEL) $(ECO_VIEWS)
-	$(MAKE) --no-print-directory grade-view-files grade-views-check grade-check-lef lef-compare
-	grep -E '^loop-slack PASS' $(GRADE_OWN_DIR)/own_checks.log || { echo "release: the loop check of release 1.2 did not pass"; exit 1; }
-	$(MAKE) --no-print-directory grade-handoff
+	$(MAKE) --no-print-directory view-files views-check check-lef $(XT_LEVEL)
+	$(MAKE) --no-print-directory lef-compare LEF_COMPARE=$(XT_FINAL)/$(TOP).lef
+	grep -E '^loop-slack PASS' $(XT_OWN_DIR)/own_checks.log || { echo "release: the loop check of the grade's ECO did not pass"; exit 1; }
+	$(MAKE) --no-print-directory handoff $(XT_LEVEL)
 	$(MAKE) --no-print-directory crosstalk-report
 	$(MAKE) --no-print-directory crosstalk-report $(ECO_LEVEL)
-	$(MAKE) --no-print-directory grade-crosstalk-report grade-timing-spread
+	$(MAKE) --no-print-directory crosstalk-report timing-spread $(XT_LEVEL)
 	$(MAKE) --no-print-directory power-report
 
 # sign-off of the final layout: the sign-off command on every group in both modes, then the project's own checks
@@ -403,8 +412,10 @@ signoff: final
 	$(MAKE) --no-print-directory grade-place-gate || { echo "signoff: the 160 MHz grade missed its placement gate"; status=1; }; \
 	$(MAKE) --no-print-directory grade-final || { echo "signoff: the layout of the 160 MHz grade failed"; status=1; }; \
 	sha256sum -c $(GRADE_DIGEST) || { echo "signoff: the grade's DEF is not release 1.2's"; status=1; }; \
-	$(MAKE) --no-print-directory grade-signoff-level || status=1; \
-	grep -h '^signoff' $(OWN_DIR)/verdict.log $(ECO_OWN_DIR)/verdict.log $(GRADE_OWN_DIR)/verdict.log 2>/dev/null; \
+	$(MAKE) --no-print-directory grade-crosstalk-eco || { echo "signoff: the grade's crosstalk ECO failed"; status=1; }; \
+	$(MAKE) --no-print-directory signoff-level $(XT_LEVEL) || status=1; \
+	$(MAKE) --no-print-directory pins-check PINS_DEF=$(XT_FINAL)/$(TOP).def || status=1; \
+	grep -h '^signoff' $(OWN_DIR)/verdict.log $(ECO_OWN_DIR)/verdict.log $(XT_OWN_DIR)/verdict.log 2>/dev/null; \
 	if [ $$status -ne 0 ]; then echo "signoff: FAIL"; fi; \
 	exit $$status
 
@@ -584,8 +595,9 @@ pins-check:
 	$(OPENROAD_PYTHON) scripts/def_pins.py --lef $(FLOW_LEFS) --def $(PINS_DEF) --compare $(GRADE_PINS)
 
 # the grade's abstract against release 1.1's, which the chip uses for both
+LEF_COMPARE ?= $(GRADE_DIR)/final/$(TOP).lef
 lef-compare:
-	python3 scripts/check_lef.py --lef $(GRADE_DIR)/final/$(TOP).lef --tech-lef $(PLATFORM_LEF)/sg13g2_tech.lef \
+	python3 scripts/check_lef.py --lef $(LEF_COMPARE) --tech-lef $(PLATFORM_LEF)/sg13g2_tech.lef \
 		--top $(TOP) --size $(FLOORPLAN_OUTLINE) --same-as $(ECO_FINAL)/$(TOP).lef
 
 # the flow's timer on the ECO stage's corner-scaled parasitics, one session a mode and corner, against the sign-off
@@ -603,7 +615,7 @@ timing-spread:
 
 # power on the workload by unit and kind, and the memories' power from their access counts and the Liberty
 # energies, from the sign-off command's output of all three levels
-POWER_LEVELS := 1.0=build/signoff/$(TOP) 1.1=build/signoff/$(TOP)-eco1 grade=build/signoff/$(TOP)_160
+POWER_LEVELS := 1.0=build/signoff/$(TOP) 1.1=build/signoff/$(TOP)-eco1 grade=build/signoff/$(TOP)_160-eco1
 .PHONY: power-report
 power-report:
 	mkdir -p build/power_report
@@ -628,3 +640,46 @@ tree-trial:
 		$(OPENROAD_EXE) -threads 4 -exit flow/tree_trial.tcl > $(TRIAL_DIR)/trial.log 2>&1 \
 		|| (tail -20 $(TRIAL_DIR)/trial.log; exit 1)
 	cat $(TRIAL_DIR)/summary.txt
+
+# Release 1.4 mends the grade's crosstalk as an ECO on release 1.2's routed database: the grade's sources,
+# constraints and flow stay as released, and the flow's fill cell step of a build of its own runs the ECO script
+# with the kit's cell Liberty (revision 0.1.4) at every corner, then routes, fills and merges as the grade does.
+# make grade-crosstalk-eco
+XT_DIR := build/grade160_eco1
+XT_WORK := $(CURDIR)/$(XT_DIR)/flow
+XT_RESULTS := $(XT_WORK)/results/ihp-sg13g2/$(TOP)/base
+XT_REPORTS := $(XT_WORK)/reports/ihp-sg13g2/$(TOP)/base
+XT_FINAL := $(XT_DIR)/final
+XT_OWN_DIR := build/own_checks_160_eco1
+KIT_TYP_LIBERTY := $(IHP_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	$(IHP_LIBS)/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_typ_1p20V_25C.lib \
+	$(IHP_LIBS)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_typ_1p20V_25C.lib
+XT_FLOW_MAKE = $(FLOW_MAKE) WORK_HOME=$(XT_WORK) PRE_FILLCELL_TCL=$(CURDIR)/eco/grade_crosstalk.tcl \
+	SLOW_LIB_FILES="$(SLOW_LIBERTY)" FAST_LIB_FILES="$(FAST_LIBERTY)" TYP_LIB_FILES="$(KIT_TYP_LIBERTY)" \
+	ECO_CROSSTALK_CAP_MARGIN=15 ECO_PIN_BUFFER=sg13g2_buf_2
+
+.PHONY: crosstalk-eco
+crosstalk-eco: | $(FINAL_DIR)/$(TOP).def
+	rm -rf $(XT_WORK) $(XT_FINAL)
+	mkdir -p $(XT_RESULTS) $(XT_FINAL)
+	cp $(FLOW_RESULTS)/5_route.odb $(XT_RESULTS)/5_2_route.odb
+	cp $(FLOW_RESULTS)/5_1_grt.sdc $(XT_RESULTS)/5_1_grt.sdc
+	$(XT_FLOW_MAKE) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+	cp $(XT_RESULTS)/6_final.def $(XT_FINAL)/$(TOP).def
+	cp $(XT_RESULTS)/6_final.gds $(XT_FINAL)/$(TOP).gds
+	cp $(XT_RESULTS)/6_final.v $(XT_FINAL)/$(TOP).v
+	cp $(FLOW_REPORTS)/scan_chains.rpt $(XT_REPORTS)/scan_chains.rpt
+	cat $(XT_REPORTS)/eco_crosstalk.rpt $(XT_REPORTS)/5_4_eco.rpt
+	grep -E '^(corner|router check|antenna check)' $(XT_REPORTS)/6_final_timing.rpt
+
+# the ECO's level of sign-off: the grade's settings with the ECO's layout, netlist, stitch report, parasitics, views
+# and own checks; release 1.2's level is superseded and signs off from its own commit
+XT_LEVEL = $(GRADE) SIGNOFF_CONFIG=signoff/$(TOP)_160_eco1.toml SIGNOFF_OUT=build/signoff/$(TOP)_160-eco1 \
+	SIGNOFF_REPORT=build/signoff/$(TOP)_160-eco1/report.json FINAL_DIR=$(XT_FINAL) FLOW_RESULTS=$(XT_RESULTS) \
+	FLOW_REPORTS=$(XT_REPORTS) FINAL_NETLIST=$(XT_RESULTS:$(CURDIR)/%=%)/6_final.v OWN_DIR=$(XT_OWN_DIR) \
+	OWN_PREFIX=$(TOP)_160-eco1. SIM_DIR=build/sim_160_eco1 VIEW_WORK=$(XT_DIR)/views CHECK_DIR=$(XT_DIR)/views_check \
+	CHECK_VIEWS=$(XT_FINAL) HANDOFF_DIR=build/handoff_160 SPREAD_WORK=$(XT_FINAL)/timing_spread
+
+# any target of this Makefile on the ECO's level: make grade-eco-crosstalk-report, grade-eco-signoff-level, ...
+grade-eco-%: grade-source
+	$(MAKE) --no-print-directory $* $(XT_LEVEL)
