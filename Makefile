@@ -378,7 +378,8 @@ release: views signoff
 	$(MAKE) --no-print-directory handoff $(XT_LEVEL)
 	$(MAKE) --no-print-directory crosstalk-report
 	$(MAKE) --no-print-directory crosstalk-report $(ECO_LEVEL)
-	$(MAKE) --no-print-directory crosstalk-report timing-spread $(XT_LEVEL)
+	$(MAKE) --no-print-directory crosstalk-report coupling-report timing-spread $(XT_LEVEL)
+	$(MAKE) --no-print-directory grade-coupling-report
 	$(MAKE) --no-print-directory power-report
 
 # sign-off of the final layout: the sign-off command on every group in both modes, then the project's own checks
@@ -683,3 +684,21 @@ XT_LEVEL = $(GRADE) SIGNOFF_CONFIG=signoff/$(TOP)_160_eco1.toml SIGNOFF_OUT=buil
 # any target of this Makefile on the ECO's level: make grade-eco-crosstalk-report, grade-eco-signoff-level, ...
 grade-eco-%: grade-source
 	$(MAKE) --no-print-directory $* $(XT_LEVEL)
+
+# pictures of the ECO's cells against release 1.2: the die, and the row below u_lin_s.table's address pins
+.PHONY: grade-eco-picture
+grade-eco-picture:
+	$(LAYOUT_PYTHON) scripts/picture_grade_eco.py --lef $(FLOW_LEFS) --def $(XT_FINAL)/$(TOP).def \
+		--release-def $(GRADE_DIR)/final/$(TOP).def --title "Release 1.4: the grade's crosstalk ECO" \
+		--png runs/grade160_eco1_die.png
+	$(LAYOUT_PYTHON) scripts/picture_grade_eco.py --lef $(FLOW_LEFS) --def $(XT_FINAL)/$(TOP).def \
+		--release-def $(GRADE_DIR)/final/$(TOP).def --window 560 440 720 540 --mark 0 \
+		--title "Release 1.4: the ECO's cells below u_lin_s.table" --png runs/grade160_eco1_table.png
+
+# routed length by layer of chosen nets and their runs beside the largest neighbours of the coupling report:
+# make grade-net-routes ROUTE_NETS="..." (release 1.2) or grade-eco-net-routes (the ECO)
+ROUTE_NETS ?= reset_tree_L3_14_net reset_tree_L2_2_net reset_tree_L2_1_net reset_tree_L3_17_net _00756_ test_mode \
+	net10267 _00585_ _00587_ _00591_ _00593_
+.PHONY: net-routes
+net-routes:
+	python3 scripts/net_routes.py --def $(FINAL_DIR)/$(TOP).def --coupling $(COUPLING_REPORT) $(ROUTE_NETS)
