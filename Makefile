@@ -130,7 +130,15 @@ picture: place
 .PHONY: ci ci-rtl ci-eco-rtl ci-layout
 ci:
 	$(MAKE) --no-print-directory eco-source
-	$(MAKE) --no-print-directory -j 3 --output-sync=target ci-rtl ci-eco-rtl ci-layout
+	mkdir -p build/ci
+	@status=0; \
+	$(MAKE) --no-print-directory ci-rtl > build/ci/rtl.log 2>&1 & rtl=$$!; \
+	$(MAKE) --no-print-directory ci-eco-rtl > build/ci/eco_rtl.log 2>&1 & eco=$$!; \
+	$(MAKE) --no-print-directory ci-layout || { echo "ci: the layout checks failed"; status=1; }; \
+	wait $$rtl || { echo "ci: the checks of release 1.0's RTL and bench failed"; status=1; }; \
+	wait $$eco || { echo "ci: the checks of release 1.1's RTL and bench failed"; status=1; }; \
+	cat build/ci/rtl.log build/ci/eco_rtl.log; \
+	exit $$status
 
 ci-rtl:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage --out build/signoff/ci
