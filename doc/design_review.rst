@@ -300,3 +300,78 @@ concrete cases by hand and ran nothing, and showed five faults. The plan was fix
        given beside the command's as an estimate. The cap carries the record check's 2%.
      - ``make power-report``, run 50; the workload runs at about a quarter of the full pixel rate, so the
        undercount is 2.06 mW at 137.5 MHz
+
+Release 1.4
+-----------
+
+The plan for release 1.4, the grade's crosstalk ECO, was reviewed in one independent reading against the
+requirements, the plan, the project's records, flow scripts and sign-off configurations, and the memory macro's
+model. It worked concrete cases by reading and ran nothing, and showed two serious faults and seven minor ones. The
+plan was fixed as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The report that accepts a fix reads the router's estimate on global routes, which carry no spacing or shield: a
+       reset net routed with wider spacing keeps its figure, and a net moved to other global-route cells reads under
+       the aim while its detailed route may still run beside the bus.
+     - serious
+     - Nets are mended by what the estimate sees (drivers, buffers, a load moved to another branch); the extracted
+       coupling over total capacitance is read on every reset net and every functional tie net before and after.
+     - ``make crosstalk-report`` and ``make coupling-report`` on the ECO's final layout (run 60)
+   * - C2
+     - 262 shared tie pins change an access, not only the BIST enables: the write bit masks, read on every write, and
+       the delay pins. A glitch low on a mask net drops 8 bits of a stored word.
+     - serious
+     - Every ``A_BM``, ``A_BIST_EN`` and ``A_DLY`` pin (268) on a tie cell of its own, the area table's release 1.4
+       column first, the records and the specification corrected.
+     - the crosstalk report's count of shared ties with such a pin (0 in run 60) and the area table
+   * - C3
+     - The plan counted 108 tie nets "each with 8 pins" (102 of 8 and 6 of 5) and ``A_ADDR[4]`` at 0.357 ns as over
+       an aim it equals at three digits.
+     - minor
+     - Table corrected; the record gives 0.3573 ns against 0.3570 ns.
+     - none needed
+   * - C4
+     - The report has no figure for a reset net under the aim, and its second and third figures follow its own
+       trial mends, so a before-and-after table could not be filled.
+     - minor
+     - The extracted coupling ratio is the before-and-after figure of every net.
+     - ``make coupling-report`` on both layouts (runs 55 and 60)
+   * - C5
+     - A tie outside the 20 um halo reaches ``u_lin_s.table``'s ``A_BIST_EN``, between ``A_ADDR[0]`` and ``A_WEN`` at
+       a 0.51 um pitch, over about 20 um beside two nets that switch every cycle.
+     - minor
+     - The tie stands in the nearest row outside the halo, and its coupling ratio is recorded.
+     - the coupling report on the ECO's layout (run 60)
+   * - C6
+     - The report's trace stopped at the test mux, so the synchronizer's output and the mux select were never read.
+     - minor
+     - The trace passes through the test muxes.
+     - the crosstalk report on both layouts (runs 55 and 60)
+   * - C7
+     - The first ECO rerouted more nets than it touched, and about 240 new wires lie beside memory inputs whose fast
+       hold is +0.085 ns.
+     - minor
+     - Every net whose wires change is counted, and the fast-corner hold through all of them is read after the ECO
+       stage's repair.
+     - the ECO's report and the own clock-tree check's hold into every memory input (runs 60 and 62)
+   * - C8
+     - A nearer driver moves a start cell, which the frozen placement forbids, and a split adds buffers against "the
+       reset tree keeps its levels".
+     - minor
+     - Drivers are resized and buffers added in free sites only; the reset tree's insertion, recovery and removal are
+       measured again.
+     - [frozen] placement and the own clock-tree check (run 62)
+   * - C9
+     - The new level has no row in ``runs/signoff.csv``, so the release run's record check would fail.
+     - minor
+     - ``make signoff SIGNOFF_ARGS=--record`` once from a clean checkout before the release run.
+     - the release run's record check

@@ -428,7 +428,28 @@ take about 5.9 mW at 137.5 MHz and 6.9 mW at 160 MHz, and the two gamma tables, 
 The router estimates that switching neighbours could push three address inputs of ``u_lin_s.table`` (four in
 release 1.2) over its slew aim of 0.357 ns (up to 0.380 ns in releases 1.0 and 1.1, 0.416 ns in release 1.2), within the
 macro's limit of 0.595 ns. In release 1.2 it also estimates that three nets of the core reset tree could move by up
-to 0.68 of the supply, and the memories' test enables share tie cells with other tied pins.
+to 0.68 of the supply, and 262 memory pins that act in functional mode (write bit masks, test enables and delay
+pins) share tie cells with other tied pins. Release 1.4 mends the grade.
+
+Release 1.4
+-----------
+
+Release 1.4 is the 160 MHz grade of release 1.2 mended by an ECO on its routed database, and it replaces release
+1.2's grade. Its function, registers, ports, pins, pin order, outline, clock tree and the places of all of release
+1.2's cells are unchanged, so the chip's floorplan, release 1.1's abstract and the chip's constraints serve it as they
+served release 1.2. The chip reads the new views, netlist, SPEF and GDS in ``build/handoff_160``. The differences:
+
+- Ties. Every memory pin that acts in functional mode, the write bit masks ``A_BM``, the test enables
+  ``A_BIST_EN`` and the delay pins ``A_DLY`` (268 pins), has a tie cell of its own in the nearest row outside the
+  memory's halo, 23 to 39 um from the pin. The other BIST pins, read only while ``A_BIST_EN`` is high, keep 76
+  shared ties, as in release 1.2.
+- Core reset tree. The tree keeps its four levels and the places of its buffers. One level-4 buffer above
+  ``bank_t1s`` takes its release from another level-3 buffer, and four nets of levels 2 and 3 are split behind 16 new
+  buffers, their drivers made smaller. Its insertion, recovery and removal are given below.
+- Memory inputs. Four addresses of ``u_lin_s.table`` have a buffer beside the pin; every memory input is within the
+  router's slew aim.
+- The router's crosstalk estimate flags no net ahead of a set or reset pin, and no tie cell shares a functional pin.
+
 
 Software
 --------

@@ -855,8 +855,10 @@ The router's estimate of crosstalk is recorded for every net ahead of a set or r
 memory input of each released layout (``make crosstalk-report``). In releases 1.0 and 1.1 three addresses of
 ``u_lin_s.table`` exceed the router's slew aim of 0.357 ns by up to 0.023 ns, within the macro's limit of 0.595 ns. In
 release 1.2 three nets of the core reset tree could move by 0.62 to 0.68 of the supply, 108 shared tie cells serve
-more than one memory pin each, and four table addresses exceed the slew aim by up to 0.059 ns. The memories' test
-enables (``A_BIST_EN``) are among the shared tie pins.
+more than one memory pin each, and three table addresses exceed the slew aim by up to 0.059 ns, with a fourth at the
+aim (0.3573 ns). Up to release 1.3 this section named only the test enables (``A_BIST_EN``) among the shared tie
+pins that act in functional mode. The write bit masks (``A_BM``) and the delay pins (``A_DLY``) act too: 262 of the
+268 such pins share a tie net in release 1.2 (Release 1.4).
 
 Power
 ~~~~~
@@ -865,3 +867,113 @@ The command's workload power undercounts the stack banks' accesses, because it w
 conditioned on three enables that the wrapper derives from one another, by independent probabilities. From the
 workload's access counts and the macro Liberty's energies the memories take 7.75 mW at 137.5 MHz and 8.96 mW at 160
 MHz, against 5.70 and 6.75 mW by the command (estimate, run record "Power by unit and kind, and the memories' power").
+
+Release 1.4
+-----------
+
+Release 1.4 mends the grade's crosstalk as an ECO on release 1.2's routed database and replaces release 1.2 as the
+160 MHz grade. The grade's RTL, constraints and flow stay as released, so ``make grade-final`` rebuilds release 1.2's
+DEF, whose digest ``make signoff`` checks, and ``eco/grade_crosstalk.tcl`` changes it in a build of its own on the
+kit's cell Liberty (revision 0.1.4). Its level is ``depth_engine_160-eco1``. Release 1.2's level is superseded and
+signs off from its own commit.
+
+The faults
+~~~~~~~~~~
+
+On release 1.2's layout the router's estimate names three nets of the core reset tree that switching neighbours
+could move by 0.62 to 0.68 of the supply. 108 tie nets share one tie cell among 5 to 8 memory pins. 262 of those pins
+act in functional mode: the write bit masks ``A_BM``, which the macro reads on every write while ``A_BIST_EN`` is
+low, so that a glitch low drops bits of a stored word; the test enables ``A_BIST_EN``, whose glitch hands the memory
+to its test port; and the delay pins ``A_DLY``, which select the macro's timing. Four address inputs of
+``u_lin_s.table`` read 0.357 to 0.416 ns of slew against the router's aim of 0.357 ns, within the macro's limit of
+0.595 ns. The causes are named net by net in the record ("Release 1.4: the grade's crosstalk ECO", run 55).
+
+Tie cells in release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every tied memory pin that acts in functional mode (256 ``A_BM``, 6 ``A_BIST_EN``, 6 ``A_DLY``) has a tie cell of
+its own: 230 new ones, each in the nearest row outside the memory's 20 um halo below or above its pin, 32 of release
+1.2's shared ties kept with the one pin nearest to them, and the 6 top mask bits that had their own. The 584 other
+BIST pins, read only while ``A_BIST_EN`` is high, keep 76 shared tie cells under dont_touch as in release 1.2. The new
+ties' wires are 25 to 40 um long, across the halo, and their coupling is recorded.
+
+Core reset tree in release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree keeps its 4 levels of 1, 3, 21 and 166 buffers in their places under dont_touch. ``reset_tree_L4_123``,
+above ``bank_t1s``, takes its release from ``reset_tree_L3_17`` in place of ``reset_tree_L3_14``, whose other loads lie
+below ``u_lin_s.table``; that takes a 400 um branch off the memories. The repair then mends the four nets
+``reset_tree_L3_14_net``, ``reset_tree_L2_2_net``, ``reset_tree_L2_1_net`` and ``reset_tree_L3_17_net`` with every other
+cell and net held: 16 buffers in free sites split them into shorter nets, and their drivers become smaller (buf_1
+and buf_2). Insertion, recovery and removal are measured again by the own clock-tree check (record, run 62).
+
+Memory inputs in release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A memory input whose slew on the estimate is within 5% of the aim or over it gets a ``sg13g2_buf_2`` in the row beside
+its pin: ``u_lin_s.table``'s ``A_ADDR[0]``, ``[1]``, ``[4]`` and ``[5]``, driven by ``sg13g2_o21ai_1``, the only size
+of that gate. The worst memory input then reads 0.265 ns.
+
+ECO rules
+~~~~~~~~~
+
+New cells take the run of fill and decap cells nearest to where they are wanted, outside the macro halos, and only
+those cells go; no cell of release 1.2 moves or goes, and the clock tree is not touched. Every net whose pins change
+loses its wires and is routed again, and every net whose wires changed is counted. The flow's ECO stage then times the
+layout on the sign-off corners' parasitics at both corners and repairs any check that fails. The ECO's
+configuration keeps logic, placement, clock tree, ports, pins, pin order and outline of release 1.2's final DEF.
+
+Area in release 1.4
+~~~~~~~~~~~~~~~~~~~
+
+The estimate was made before the ECO ran: 7.26 um2 a tie cell, the repair of the three named nets as a trial on
+release 1.2's layout gave it (run 55: 14 buffers and three smaller drivers), and a ``sg13g2_buf_2`` for each of four
+addresses. The measured column is run 60, the released ECO.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Standard cells (um2)
+     - Run 36 (release 1.2)
+     - Release 1.4, estimate
+     - Run 60 (release 1.4)
+   * - trial synthesis (run 20)
+     - 530,674
+     - 530,674
+     - 530,674
+   * - scan swap, 5,335 flops
+     - 77,693
+     - 77,693
+     - 77,693
+   * - tie cells
+     - 5,320
+     - 6,989 (230 more)
+     - 6,989 (230 more)
+   * - core reset tree
+     - 1,666
+     - 1,871 (14 buffers, 3 smaller)
+     - 1,898 (16 buffers, 4 smaller)
+   * - buffers at memory inputs
+     - none
+     - 36 (4)
+     - 36 (4)
+   * - clock tree
+     - 13,550
+     - 13,550
+     - 13,550
+   * - hold cells
+     - 4,093
+     - 4,093
+     - 4,093 (no hold repair ran)
+   * - repair and the rest
+     - 20,598
+     - 20,598
+     - 20,598
+   * - total (utilization)
+     - 653,594 (53.85%)
+     - 655,504 (53.95%)
+     - 655,532 (53.95%)
+   * - margin to 656,520
+     - +2,926
+     - +1,016
+     - +988

@@ -25,9 +25,9 @@ through buffers and inverters), every tie cell's net and every memory input, int
    * - release 1.2 (the grade)
      - 827, 3 over: ``reset_tree_L3_14_net`` 0.68, ``reset_tree_L2_2_net`` 0.64, ``reset_tree_L2_1_net`` 0.62 of the
        supply
-     - 108 of 733, each with 8 pins
-     - 4: ``u_lin_s.table.macro/A_ADDR[0]`` 0.374 ns, ``A_ADDR[1]`` 0.373 ns, ``A_ADDR[4]`` 0.357 ns, ``A_ADDR[5]``
-       0.416 ns
+     - 108 of 733: 102 with 8 pins and 6 with 5, 846 pins in all
+     - 4: ``u_lin_s.table.macro/A_ADDR[0]`` 0.374 ns, ``A_ADDR[1]`` 0.373 ns, ``A_ADDR[4]`` 0.3573 ns (over the aim of
+       0.3570 ns by 0.3 ps, and equal to it at three digits), ``A_ADDR[5]`` 0.416 ns
 
 The memory figure is the pin's own slew at the slow corner. The router aims at 0.6 times the macro's limit of 0.595
 ns, so every pin is within the Liberty limit that sign-off checks, and the worst slews that sign-off reads on these
@@ -39,8 +39,19 @@ router flags every tie cell that serves more than one.
 
 In releases 1.0 and 1.1 the flow's repair buffered the reset nets itself, and every memory pin has a tie cell of its
 own. In release 1.2 the core reset tree and the shared tie cells are dont_touch, so the repair cannot mend them. The
-shared tie cells hold the memories' BIST and delay pins low or high. Of those pins only ``A_BIST_EN`` changes the
-function, since the other BIST pins are read only while it is high and the delay pins only tune the macro's timing.
+shared tie cells hold each memory's write bit mask ``A_BM`` high, its BIST enable ``A_BIST_EN`` low, its delay pin
+``A_DLY`` high and its other BIST pins low or high. Three kinds of these pins act in functional mode, not one as this
+record said up to release 1.3: the macro's model writes bit i only while ``A_BM[i]`` is 1 and reads the mask on every
+write while ``A_BIST_EN`` is low, so a glitch low drops bits of a stored word; a glitch on ``A_BIST_EN`` hands the
+memory to its test port; and ``A_DLY`` selects the macro's timing. On release 1.2's layout these are 268 pins (256
+``A_BM``, 6 ``A_BIST_EN``, 6 ``A_DLY``), 262 of them on shared tie nets of 5 to 8 pins and 6 (the top mask bit of each
+memory) on ties of their own. The other 584 BIST pins are read only while ``A_BIST_EN`` is high. Release 1.4 gives
+each of the 268 pins a tie cell of its own (``runs/grade160_eco1.rst``).
+
 The fixes tried in the grade's layout runs on the kit's Liberty (``runs/grade160_kit.rst``) cleared the table
 address but not every reset net, and would have taken the area past the room with a tie cell for each flagged pin
-(about 5,360 um2). The three layouts stay as released, and these figures stand as open items of each.
+(about 5,360 um2). The layouts of releases 1.0, 1.1 and 1.2 stay as released, and these figures stand as theirs. Release
+1.4 mends the grade as an ECO on release 1.2's routed database, with every reset net under the aim, no shared tie on
+a pin that acts in functional mode and no memory input over the slew aim (``runs/grade160_eco1.rst``). From release
+1.4 on the report also follows the reset nets through the test muxes, to the synchronizer's output and the test-mode
+select (830 nets on release 1.2's layout, none of the three added over the aim).

@@ -251,8 +251,12 @@ What limits the grade on revision 0.1.4
 - Area. Without any crosstalk fix run 42 ends 222 um2 inside the room, not the 1,000 um2 that the specification
   asks. Recovery cannot hold more, because the repair on the global routes takes it back, and recovery on the global
   routes breaks the memory input paths on the extracted layout.
-- The ECO stage. It can resize cells but cannot place new ones, because the decap cells fill the rows before
-  detailed routing, so a violation that needs buffers ends the flow.
+- The flow's order at the ECO stage. The flow fills every free site with decap cells before detailed routing
+  (``flow/decap.tcl``), so when its ECO stage (``flow/eco.tcl``) adds buffers, legalization finds no free site and
+  the flow stops (runs 45 and 46). That is the order of the flow's steps, not a property of the library or the
+  design: release 1.4's ECO takes the sites of fill and decap cells for its new cells (``runs/grade160_eco1.rst``). A
+  later layout would let the ECO stage take decap sites in the same way, or leave it free sites by filling only part
+  of the free rows with decap cells.
 
 Release 1.2's layout therefore stays the grade. Its sign-off has read revision 0.1.4 since release 1.2, and its flow
 keeps revision 0.1.3 as released.

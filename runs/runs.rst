@@ -13,7 +13,8 @@ release 1.1 ECO, and overflow is that of its incremental global route. From run 
 figures (setup at the slow corner, hold at the fast corner), overflow counts the gcell edges over the layer reserve
 at the flow's global route, and from run 25 on the figures are those of sign-off with the kit's cell Liberty. Runs 40
 to 51 belong to release 1.3 (``runs/kit_liberty.rst``, ``runs/grade160_kit.rst``): figures marked (flow) are the
-flow's own, at its ECO stage or on its global routes.
+flow's own, at its ECO stage or on its global routes. Runs 55 to 65 belong to release 1.4, the grade's crosstalk ECO
+(``runs/grade160_eco1.rst``); area there is that of the standard cells alone.
 
 .. list-table::
    :header-rows: 1
@@ -581,3 +582,101 @@ flow's own, at its ECO stage or on its global routes.
      - 0
      - as released
      - Release 1.3
+   * - 55
+     - release 1.2's layout (DEF c9481ac9...)
+     - diagnosis: crosstalk report through the test muxes (830 reset nets, 3 over: 0.68, 0.64, 0.62; 108 shared ties;
+       4 addresses over the slew aim, worst 0.416 ns), coupling report, routes of the named nets, and a trial repair of
+       the three reset nets (14 buffers, 3 smaller drivers), taken back
+     - as released
+     - 0
+     - as released
+     - as released
+     - 0
+     - 653,594
+     - Release 1.4: the grade's crosstalk ECO
+   * - 56
+     - the ECO's first version
+     - ECO stopped in the flow's ECO stage: the legalizer put ties up to 400 um from their pins, 208 release nets
+       rerouted, setup -0.671 ns (flow) behind a 861 um detour, hold repair found no free site (DPL-0038)
+     - -0.671 (flow)
+     - not read
+     - +0.040 (flow)
+     - not read
+     - not read
+     - not read
+     - same
+   * - 57
+     - ECO with sites taken from fill and decap runs
+     - complete: ties 23 to 39 um from their pins, 67 release nets rerouted, ECO stage clean; crosstalk: 1 reset net
+       over (``net11309``, 0.64, made by the repair); sign-off slack, electrical and frozen PASS
+     - +0.1495
+     - 0
+     - +0.027
+     - incremental
+     - 0
+     - 655,505
+     - same
+   * - 58
+     - run 57 with later rounds of the repair
+     - complete; the later round changed nothing, and the repair could not cure ``net11309``
+     - not read
+     - not read
+     - not read
+     - incremental
+     - 0
+     - 655,505
+     - same
+   * - 59
+     - trials on run 57's layout, taken back
+     - a channel buffer on ``net11309``, or ``reset_tree_L4_123`` moved to ``reset_tree_L3_17_net``: no net flagged
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - same
+   * - 60
+     - the ECO as released (the far load moved, four reset nets mended)
+     - complete: 250 cells added (2,001 um2), 4 resized, none moved or removed, 319 nets with changed wires; crosstalk:
+       0 reset nets over, 0 shared ties with a functional pin, 0 memory inputs over the slew aim (worst 0.265 ns)
+     - +0.059 (flow)
+     - 0
+     - +0.040 (flow)
+     - incremental
+     - 0
+     - 655,532
+     - same
+   * - 61
+     - 5ff1b9c, clean checkout
+     - ``.ci/run`` with its three parts under make -j: the flow's make shared the job server and stopped at global
+       placement
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - same
+   * - 62
+     - 07d688c, working build
+     - ``make grade-eco-signoff-level`` on run 60's layout: the command passed 30 checks and failed only the record
+       check (no row for the new level yet); own checks PASS (loops +0.545 ns, clock tree, utilization 53.95%,
+       density, scan flush, four-state, top metal)
+     - +0.150
+     - 0
+     - +0.028
+     - incremental
+     - 0
+     - 655,532
+     - same
+   * - 63
+     - 07d688c, clean checkout
+     - ``.ci/run`` with an empty home folder: pass in 1,096 s, beside runs 62 and 64
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - same
