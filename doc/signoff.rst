@@ -27,12 +27,23 @@ own checks' logs in ``build/own_checks_160``. An own check of the third level st
 ``depth_engine_160.`` and its name. Before the grade, the target compares the pins of release 1.1's DEF with the
 grade's pin table (``make pins-check``).
 
+From release 1.4 on, the third level signed off is the grade's crosstalk ECO (``depth_engine_160-eco1``,
+``signoff/depth_engine_160_eco1.toml``), with the same included files as ``depth_engine_160`` and a ``[frozen]``
+table that starts from release 1.2's final DEF and keeps logic, placement, clock tree, ports, pins, pin order and
+outline. The target builds release 1.2's layout, checks its digest, runs ``make grade-crosstalk-eco`` and signs off
+the ECO's layout in ``build/grade160_eco1/final``, with the command's report and parasitics in
+``build/signoff/depth_engine_160-eco1``, the own checks' logs in ``build/own_checks_160_eco1``, its pins compared
+with the table, and an own check's pending row under ``depth_engine_160-eco1.``. Release 1.2's level
+(``depth_engine_160``) is no longer signed off by this target; its configuration stays for its own commit.
+
 The target fails when any level fails, when the pin comparison fails, or when the final DEF of release 1.0, 1.1 or
 1.2 differs from its digest (``signoff/release_1_0.sha256``, ``signoff/release_1_1.sha256``,
 ``signoff/release_1_2.sha256``). ``make release`` writes
-three hand-off folders (``build/handoff``, ``build/handoff_eco1`` and ``build/handoff_160``) and fails unless the loop
-check of each level passes outright. For the grade it also checks the abstract against release 1.1's (``make
-lef-compare``). It ends with the router's crosstalk estimate on each level's final layout (``make crosstalk-report``),
+three hand-off folders (``build/handoff``, ``build/handoff_eco1`` and ``build/handoff_160``, the last from the ECO's
+database) and fails unless the loop check of each level passes outright. For the grade it also checks the abstract
+against release 1.1's (``make lef-compare``). It ends with the router's crosstalk estimate on each level's final
+layout (``make crosstalk-report``), the coupling reports of release 1.2's layout and of the ECO's (``make
+coupling-report``),
 the grade's flow timing against its sign-off at the worst endpoints (``make grade-timing-spread``) and the power of
 each level by unit and kind with the memories' estimate (``make power-report``). These give figures for the records
 and fail only where an input is missing or cannot be read.
