@@ -41,3 +41,17 @@ depth_engine_160,setup_slack_ns,0.149363
 depth_engine_160,synth_cells,33624
 depth_engine_160,timed_endpoints,25577
 depth_engine_160,wire_length_um,2.39566e+06
+depth_engine_160-eco1,bench_cycles_per_pixel,16
+depth_engine_160-eco1,cell_area_um2,655532
+depth_engine_160-eco1,core_area_um2,1.92388e+06
+depth_engine_160-eco1,die_area_um2,1.98631e+06
+depth_engine_160-eco1,excepted_endpoints,3080
+depth_engine_160-eco1,exceptions,18
+depth_engine_160-eco1,hold_slack_ns,0.027856
+depth_engine_160-eco1,max_delays_ns,6.25
+depth_engine_160-eco1,period_ns,6.25
+depth_engine_160-eco1,power_mw,27.0396
+depth_engine_160-eco1,setup_slack_ns,0.149546
+depth_engine_160-eco1,synth_cells,33624
+depth_engine_160-eco1,timed_endpoints,25577
+depth_engine_160-eco1,wire_length_um,2.39903e+06
