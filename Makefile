@@ -422,6 +422,7 @@ signoff: final
 	$(MAKE) --no-print-directory grade-final || { echo "signoff: the layout of the 160 MHz grade failed"; status=1; }; \
 	sha256sum -c $(GRADE_DIGEST) || { echo "signoff: the grade's DEF is not release 1.2's"; status=1; }; \
 	$(MAKE) --no-print-directory grade-crosstalk-eco || { echo "signoff: the grade's crosstalk ECO failed"; status=1; }; \
+	sha256sum -c $(XT_DIGEST) || { echo "signoff: the ECO's DEF is not release 1.4's"; status=1; }; \
 	$(MAKE) --no-print-directory signoff-level $(XT_LEVEL) || status=1; \
 	$(MAKE) --no-print-directory pins-check PINS_DEF=$(XT_FINAL)/$(TOP).def || status=1; \
 	grep -h '^signoff' $(OWN_DIR)/verdict.log $(ECO_OWN_DIR)/verdict.log $(XT_OWN_DIR)/verdict.log 2>/dev/null; \
@@ -506,6 +507,7 @@ own-clock-tree:
 RELEASE_DIGEST := signoff/release_1_0.sha256
 ECO_DIGEST := signoff/release_1_1.sha256
 GRADE_DIGEST := signoff/release_1_2.sha256
+XT_DIGEST := signoff/release_1_4.sha256
 ECO_PATCH := eco/invalid_count.patch
 ECO_DIR := build/eco1
 ECO_SOURCE := $(ECO_DIR)/source

@@ -680,3 +680,27 @@ flow's own, at its ECO stage or on its global routes. Runs 55 to 65 belong to re
      - not run
      - not run
      - same
+   * - 64
+     - 07d688c, clean checkout
+     - ``make signoff SIGNOFF_ARGS=--record``: SIGNOFF PASS on releases 1.0, 1.1 and the grade's ECO (28, 29, 29, the
+       record check writing), own checks PASS, DEF digests of releases 1.0, 1.1 and 1.2, the ECO's DEF equal to run
+       60's (fda8519b...); ``runs/signoff.csv`` written (164 min)
+     - +0.671, +0.579, +0.150
+     - 0
+     - +0.027, +0.028, +0.028
+     - incremental
+     - 0
+     - 655,532
+     - same
+   * - 65
+     - 4329625, clean checkout
+     - ``make release SIGNOFF_ARGS=--release``: SIGNOFF PASS with the release bars on all three levels (29, 30, 30),
+       own checks PASS, the DEF digests, views of all three read back, three hand-off folders (the grade's from the
+       ECO), crosstalk and coupling reports, timing spread, power report (132 min)
+     - +0.671, +0.579, +0.150
+     - 0
+     - +0.027, +0.028, +0.028
+     - incremental
+     - 0
+     - 655,532
+     - Release 1.4
