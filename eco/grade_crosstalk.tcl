@@ -1,15 +1,4 @@
-# crosstalk ECO on the routed database of release 1.2 (the 160 MHz grade)
-# The fill cell step of the ECO's flow variant sources this script with release 1.2's routed database loaded and
-# the kit's cell Liberty (revision 0.1.4) at both corners. It mends what the router's crosstalk estimate flags and
-# what the records list (specification, "Release 1.4"):
-#   - every tied memory pin that acts in functional mode (A_BM, A_BIST_EN, A_DLY) gets a tie cell of its own in
-#     the row below the pin; the BIST pins, read only while A_BIST_EN is high, keep their shared ties;
-#   - the nets ahead of the set and reset pins, traced through the test mux, are let go and repaired on the
-#     estimate of the global routes, with every other cell and net held;
-#   - memory inputs over the slew aim (0.6 of the macro's limit) get a buffer beside the pin.
-# New cells take sites of fill and decap cells outside the macro halos; no cell of the release moves. Every net
-# whose pins change loses its wires and is routed again, and the flow's ECO stage then times the layout on the
-# sign-off corners' parasitics and repairs what fails.
+# crosstalk ECO on the routed database of release 1.2
 
 set ::clock_tree_built 1
 source $::env(CONSTRAINTS_SDC)
@@ -31,7 +20,7 @@ proc ::eco_um { value } {
   format %.2f [expr { $value / double([[ord::get_db_block] getDbUnitsPerMicron]) }]
 }
 
-# the release as loaded: every cell's master and place, every net's pins and wire
+# release snapshot
 set release_cells [dict create]
 foreach inst [$block getInsts] {
   dict set release_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -60,7 +49,7 @@ foreach net [$block getNets] {
 set release_nets $::release_nets
 ::eco_report "start: [dict size $release_cells] cells, [dict size $release_nets] signal nets"
 
-# the router's estimate reads the global routes of the routed database
+# estimate on the global routes
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -global_routing
 global_route -start_incremental
@@ -80,7 +69,7 @@ if { [llength $macros] != 6 } {
   utl::error FLW 970 "eco: [llength $macros] memories, 6 expected"
 }
 
-# Fill and decap cells by row; a new cell takes the run of them nearest to where it is wanted, and they go.
+# fill and decap cells by row
 proc ::spacer_index { } {
   set ::spacer_rows [dict create]
   set ::row_orients [dict create]
@@ -98,8 +87,7 @@ proc ::spacer_index { } {
   }
 }
 
-# rows as {y cost ...}: the rows beside the memory edge that holds a pin, the nearest first, or the rows about a
-# place, nearest first
+# candidate rows, nearest first
 proc ::rows_beside { iterm count } {
   set macro [[$iterm getInst] getBBox]
   set pin [$iterm getBBox]
@@ -194,7 +182,7 @@ proc ::tie_output { inst } {
 
 ::spacer_index
 
-# 1. Tie cells of their own for the pins that act in functional mode
+# 1. own ties for functional pins
 set ::functional_patterns {A_BM* A_DLY A_BIST_EN}
 proc ::functional_pin { iterm } {
   set name [[$iterm getMTerm] getName]
@@ -227,7 +215,7 @@ foreach macro $macros {
 }
 set ::new_ties {}
 dict for {name net} $shared_nets {
-  # the release holds its shared ties under dont_touch, and holds them again once their pins are moved
+  # shared ties are dont_touch in the release
   set held [$net isDoNotTouch]
   $net setDoNotTouch 0
   set tie [[$net getFirstOutput] getInst]
@@ -245,7 +233,7 @@ dict for {name net} $shared_nets {
       dict incr bist_shared [[$iterm getMTerm] getName]
     }
   }
-  # where every load acts in functional mode, the release's tie stays with the pin nearest to it
+  # the release tie keeps its nearest pin
   if { $others == 0 } {
     set nearest [lindex [lsort -integer -index 1 [lmap iterm $functional {
       list $iterm [expr { abs([::pin_x $iterm] - $tie_x) }] }]] 0 0]
@@ -276,7 +264,7 @@ dict for {pin count} $bist_shared {
 }
 ::eco_report "ties: [tcl::mathop::+ 0 {*}[dict values $bist_shared]] BIST pins keep their shared ties, read only while A_BIST_EN is high: $bist_kinds"
 
-# 2. Nets ahead of the set and reset pins, back through buffers and inverters and through the test mux
+# 2. reset nets, through the test mux
 set reset_nets [dict create]
 set reset_cells [dict create]
 set reset_pins {RESET_B SET_B}
@@ -323,11 +311,8 @@ if { [llength $muxes] == 0 } {
 }
 ::eco_report "reset: [dict size $reset_nets] nets and [dict size $reset_cells] buffers ahead of set and reset pins, through the muxes [lsort $muxes]"
 
-# The nets that the router's estimate names over its aim on release 1.2's layout (the crosstalk report on it, and
-# the diagnosis in the record of release 1.4). Each is let go with its driver, and everything else is held, while
-# the repair mends them by what the estimate sees: larger or smaller drivers, added buffers, clones that split
-# the load. The release holds its reset tree under dont_touch, and holds it again after the repair. Later rounds
-# read the estimate again on the new global routes and let go the nets that the repair made.
+# The reset nets over the estimate's aim on release 1.2 are repaired with every other cell and net held. The
+# reset tree is dont_touch in the release and is held again after the repair.
 set ::mended {reset_tree_L3_14_net reset_tree_L2_2_net reset_tree_L2_1_net reset_tree_L3_17_net}
 foreach name $::mended {
   if { ![dict exists $reset_nets $name] } {
@@ -335,9 +320,8 @@ foreach name $::mended {
   }
 }
 
-# The worst net, reset_tree_L3_14_net, runs from below u_lin_s.table across it and bank_t1s to one load above them,
-# reset_tree_L4_123, about 400 um away. That load moves to reset_tree_L3_17_net, whose loads above bank_t1s stand 160
-# to 205 um east of it, and which has a free place under the fanout limit of 8; both nets are then mended.
+# reset_tree_L4_123 lies 400 um from the rest of reset_tree_L3_14_net, across two memories. It moves to
+# reset_tree_L3_17_net, which stands near it and is under the fanout limit.
 foreach {load_name net_name} {reset_tree_L4_123 reset_tree_L3_17_net} {
   set load [$block findInst $load_name]
   set target [$block findNet $net_name]
@@ -429,9 +413,9 @@ proc ::mend_reset { names round } {
 set ::resized_cells {}
 ::mend_reset $::mended 1
 
-# 3. Memory inputs near or over the slew aim on the estimate, at the slow corner: a buffer beside the pin. The
-# aim is 0.6 of the macro's limit; pins within 5% of it are buffered too, so that the new wires of their
-# neighbours cannot take them over it.
+# 3. pin buffers for memory inputs near the slew aim
+# Pins within 5% of the aim (0.6 of the macro's limit) are buffered too, because new wires beside them can take
+# them over it.
 set slew_aim_share [expr { 0.95 * 0.6 }]
 set address_buffers 0
 foreach macro $macros {
@@ -471,7 +455,7 @@ foreach macro $macros {
 }
 ::eco_report "memory: $address_buffers inputs buffered"
 
-# routing: every net whose pins changed loses its wires, and the global routes follow
+# unwire changed nets
 proc ::unwire_changed { } {
   set touched 0
   foreach net [[ord::get_db_block] getNets] {
@@ -491,7 +475,7 @@ proc ::unwire_changed { } {
 ::unwire_changed
 global_route -end_incremental
 
-# later rounds: the estimate on the new global routes, and the repair on the nets that it made on the reset tree
+# later repair rounds
 for { set round 2 } { $round <= 3 } { incr round } {
   estimate_parasitics -global_routing
   global_route -start_incremental
@@ -504,8 +488,7 @@ for { set round 2 } { $round <= 3 } { incr round } {
   }
 }
 
-# placement: every new cell stands in sites that fill and decap cells gave up; resized cells keep their place, and
-# one that grew into a neighbour fails the placement check
+# placement check
 ::eco_report "placement: $::spacers_taken fill and decap cells taken out"
 check_placement -verbose
 set moved 0
@@ -520,7 +503,7 @@ if { $moved > 0 } {
   utl::error FLW 975 "eco: legalization moved $moved cells of the release"
 }
 
-# how far each new tie and pin buffer stands from its memory pin
+# distance from the memory pins
 set distances {}
 foreach inst $::new_cells {
   if { ![string match eco_tie_* [$inst getName]] && ![string match eco_pin_buf* [$inst getName]] } {
@@ -541,7 +524,7 @@ foreach inst $::new_cells {
   [expr { [tcl::mathfunc::min {*}$distances] / double($dbu) }] [expr { [tcl::mathfunc::max {*}$distances] / double($dbu) }]]
 write_db $results/eco_1_place.odb
 
-# decap cells back into the cleared rows before routing, as the flow places them
+# decap cells back
 filler_placement -prefix ECO160_DECAP_ [list $::env(DECAP_CELLS) sg13g2_fill_1]
 set decaps 0
 foreach inst [$block getInsts] {
@@ -567,10 +550,10 @@ if { [check_antennas] } {
 ::eco_report "routing: $touched nets with changed pins routed again"
 write_db $results/eco_2_route.odb
 
-# the flow's ECO stage: timing on the sign-off corners' parasitics, and a repair round where any check fails
+# the flow's ECO stage
 source $::env(FLOW_DIR)/eco.tcl
 
-# nets whose wires changed, and the fast-corner hold through them
+# changed nets and their hold
 set changed {}
 set new_nets 0
 foreach net [$block getNets] {
@@ -609,7 +592,7 @@ foreach corner {fast slow} {
     [get_property $path slack] [llength $timed] [get_full_name [get_property $path endpoint]]]
 }
 
-# what the ECO added, resized, removed and moved, counted against the release
+# cell counts against the release
 set counts [dict create added 0 resized 0 removed 0 moved 0]
 set added_area 0
 foreach inst [$block getInsts] {
