@@ -126,25 +126,25 @@ picture: place
 	test -s build/layout.png
 
 # detailed placement takes seconds more, and gives the checks below a legal placement. The command's checks of the
-# RTL and bench of releases 1.0 and 1.1 run beside the layout checks, each in a folder of its own.
-.PHONY: ci ci-rtl ci-eco-rtl ci-layout
+# RTL and bench of releases 1.0 and 1.5 run beside the layout checks, each in a folder of its own.
+.PHONY: ci ci-rtl ci-eco2-rtl ci-layout
 ci:
-	$(MAKE) --no-print-directory eco-source
+	$(MAKE) --no-print-directory eco-source eco2-source
 	mkdir -p build/ci
 	@status=0; \
 	$(MAKE) --no-print-directory ci-rtl > build/ci/rtl.log 2>&1 & rtl=$$!; \
-	$(MAKE) --no-print-directory ci-eco-rtl > build/ci/eco_rtl.log 2>&1 & eco=$$!; \
+	$(MAKE) --no-print-directory ci-eco2-rtl > build/ci/eco2_rtl.log 2>&1 & eco=$$!; \
 	$(MAKE) --no-print-directory ci-layout || { echo "ci: the layout checks failed"; status=1; }; \
 	wait $$rtl || { echo "ci: the checks of release 1.0's RTL and bench failed"; status=1; }; \
-	wait $$eco || { echo "ci: the checks of release 1.1's RTL and bench failed"; status=1; }; \
-	cat build/ci/rtl.log build/ci/eco_rtl.log; \
+	wait $$eco || { echo "ci: the checks of release 1.5's RTL and bench failed"; status=1; }; \
+	cat build/ci/rtl.log build/ci/eco2_rtl.log; \
 	exit $$status
 
 ci-rtl:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage --out build/signoff/ci
 
-ci-eco-rtl:
-	signoff run signoff/$(TOP)_eco1.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_eco1
+ci-eco2-rtl:
+	signoff run signoff/$(TOP)_eco2.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_eco2
 
 ci-layout:
 	$(MAKE) --no-print-directory xcheck
@@ -377,15 +377,17 @@ release: views signoff
 	$(MAKE) --no-print-directory views-check check-lef
 	grep -E '^loop-slack PASS' $(OWN_DIR)/own_checks.log || { echo "release: the loop check did not pass"; exit 1; }
 	$(MAKE) --no-print-directory handoff
-	$(MAKE) --no-print-directory view-files views-check check-lef $(ECO_LEVEL) $(ECO_VIEWS)
-	grep -E '^loop-slack PASS' $(ECO_OWN_DIR)/own_checks.log || { echo "release: the loop check of release 1.1 did not pass"; exit 1; }
-	$(MAKE) --no-print-directory handoff $(ECO_LEVEL) $(ECO_VIEWS)
+	$(MAKE) --no-print-directory view-files $(ECO_LEVEL) $(ECO_VIEWS)
+	$(MAKE) --no-print-directory eco2-view-files eco2-views-check eco2-check-lef
+	$(MAKE) --no-print-directory lef-compare LEF_COMPARE=$(ECO2_FINAL)/$(TOP).lef
+	grep -E '^loop-slack PASS' $(ECO2_OWN_DIR)/own_checks.log || { echo "release: the loop check of release 1.5 did not pass"; exit 1; }
+	$(MAKE) --no-print-directory eco2-handoff
 	$(MAKE) --no-print-directory view-files views-check check-lef $(XT_LEVEL)
 	$(MAKE) --no-print-directory lef-compare LEF_COMPARE=$(XT_FINAL)/$(TOP).lef
 	grep -E '^loop-slack PASS' $(XT_OWN_DIR)/own_checks.log || { echo "release: the loop check of the grade's ECO did not pass"; exit 1; }
 	$(MAKE) --no-print-directory handoff $(XT_LEVEL)
 	$(MAKE) --no-print-directory crosstalk-report
-	$(MAKE) --no-print-directory crosstalk-report $(ECO_LEVEL)
+	$(MAKE) --no-print-directory eco2-crosstalk-report
 	$(MAKE) --no-print-directory crosstalk-report coupling-report timing-spread $(XT_LEVEL)
 	$(MAKE) --no-print-directory grade-coupling-report
 	$(MAKE) --no-print-directory power-report
@@ -416,8 +418,10 @@ signoff: final
 	$(MAKE) --no-print-directory signoff-level || status=1; \
 	$(MAKE) --no-print-directory eco || { echo "signoff: the ECO of release 1.1 failed"; status=1; }; \
 	sha256sum -c $(ECO_DIGEST) || { echo "signoff: the ECO's DEF is not release 1.1's"; status=1; }; \
-	$(MAKE) --no-print-directory signoff-level $(ECO_LEVEL) || status=1; \
-	$(MAKE) --no-print-directory pins-check PINS_DEF=$(ECO_FINAL)/$(TOP).def || status=1; \
+	$(MAKE) --no-print-directory eco2 || { echo "signoff: the ECO of release 1.5 failed"; status=1; }; \
+	sha256sum -c $(ECO2_DIGEST) || { echo "signoff: the ECO's DEF is not release 1.5's"; status=1; }; \
+	$(MAKE) --no-print-directory eco2-signoff-level || status=1; \
+	$(MAKE) --no-print-directory pins-check PINS_DEF=$(ECO2_FINAL)/$(TOP).def || status=1; \
 	$(MAKE) --no-print-directory grade-place-gate || { echo "signoff: the 160 MHz grade missed its placement gate"; status=1; }; \
 	$(MAKE) --no-print-directory grade-final || { echo "signoff: the layout of the 160 MHz grade failed"; status=1; }; \
 	sha256sum -c $(GRADE_DIGEST) || { echo "signoff: the grade's DEF is not release 1.2's"; status=1; }; \
@@ -425,7 +429,7 @@ signoff: final
 	sha256sum -c $(XT_DIGEST) || { echo "signoff: the ECO's DEF is not release 1.4's"; status=1; }; \
 	$(MAKE) --no-print-directory signoff-level $(XT_LEVEL) || status=1; \
 	$(MAKE) --no-print-directory pins-check PINS_DEF=$(XT_FINAL)/$(TOP).def || status=1; \
-	grep -h '^signoff' $(OWN_DIR)/verdict.log $(ECO_OWN_DIR)/verdict.log $(XT_OWN_DIR)/verdict.log 2>/dev/null; \
+	grep -h '^signoff' $(OWN_DIR)/verdict.log $(ECO2_OWN_DIR)/verdict.log $(XT_OWN_DIR)/verdict.log 2>/dev/null; \
 	if [ $$status -ne 0 ]; then echo "signoff: FAIL"; fi; \
 	exit $$status
 
@@ -495,6 +499,11 @@ own-density:
 		--path=$(abspath $(DENSITY_GDS)) --topcell=$(TOP) --run_dir=. --density_only --density_thr=4 > run.log 2>&1 || true
 	$(LAYOUT_PYTHON) scripts/check_density.py --allow TM2.c $(DENSITY_DIR)
 
+# release 1.5: each table's accesses on the workload's activity of the final netlist, and the own bench on it
+own-table-access:
+	python3 scripts/table_access.py $(SIGNOFF_OUT)
+	$(MAKE) --no-print-directory table-access NETLIST=$(FINAL_NETLIST)
+
 own-clock-tree:
 	python3 scripts/clock_tree.py --openroad $(OPENROAD) --lef $(FLOW_LEFS) --slow-lib $(SLOW_LIBERTY) \
 		--fast-lib $(FAST_LIBERTY) --def $(FINAL_DIR)/$(TOP).def --sdc $(FLOW_SDC) --slow-spef $(SIGNOFF_SLOW_SPEF) \
@@ -508,6 +517,7 @@ RELEASE_DIGEST := signoff/release_1_0.sha256
 ECO_DIGEST := signoff/release_1_1.sha256
 GRADE_DIGEST := signoff/release_1_2.sha256
 XT_DIGEST := signoff/release_1_4.sha256
+ECO2_DIGEST := signoff/release_1_5.sha256
 ECO_PATCH := eco/invalid_count.patch
 ECO_DIR := build/eco1
 ECO_SOURCE := $(ECO_DIR)/source
@@ -571,6 +581,82 @@ eco-picture:
 	$(LAYOUT_PYTHON) scripts/picture_eco.py --lef $(FLOW_LEFS) --def $(ECO_FINAL)/$(TOP).def \
 		--release-def $(FINAL_DIR)/$(TOP).def --title "Release 1.1: cells added by the ECO" --png runs/eco1_region.png
 
+# Release 1.5 enables each gamma table only in a cycle that serves a pixel sample or a register access of that
+# table, as a power ECO on release 1.1's routed database. Its patch applies after the invalid-word count's.
+ECO2_PATCH := eco/table_enable.patch
+ECO2_DIR := build/eco2
+ECO2_SOURCE := $(ECO2_DIR)/source
+ECO2_SYNTH_DIR := $(ECO2_DIR)/synth
+eco2_design_files = $$(python3 -c 'import json; print(" ".join(json.load(open("$(ECO2_SOURCE)/design.json"))["files"]))')
+
+.PHONY: eco2-source eco2-synth
+eco2-source:
+	mkdir -p $(ECO2_DIR)
+	staging=$$(mktemp -d $(ECO2_DIR)/staging.XXXXXX) && cp -r $(RELEASED_SOURCES) $$staging/ && \
+		patch -p1 -s --no-backup-if-mismatch -d $$staging < $(ECO_PATCH) && \
+		patch -p1 -s --no-backup-if-mismatch -d $$staging < $(ECO2_PATCH) && \
+		python3 scripts/eco_source.py --source $(ECO2_SOURCE) --staging $$staging
+
+eco2-synth: eco2-source
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO2_SYNTH_DIR) RTL_FILES="$(eco2_design_files)"
+
+# The flow's fill cell step of a build of its own runs the ECO script on release 1.1's routed database with the
+# kit's cell Liberty (revision 0.1.4) at every corner, then routes, fills and merges as release 1.1 does.
+ECO2_WORK := $(CURDIR)/$(ECO2_DIR)/flow
+ECO2_RESULTS := $(ECO2_WORK)/results/ihp-sg13g2/$(TOP)/base
+ECO2_REPORTS := $(ECO2_WORK)/reports/ihp-sg13g2/$(TOP)/base
+ECO2_FINAL := $(ECO2_DIR)/final
+ECO2_OWN_DIR := build/own_checks_eco2
+ECO2_FLOW_MAKE = $(FLOW_MAKE) WORK_HOME=$(ECO2_WORK) PRE_FILLCELL_TCL=$(CURDIR)/eco/table_enable.tcl \
+	SLOW_LIB_FILES="$(SLOW_LIBERTY)" FAST_LIB_FILES="$(FAST_LIBERTY)" TYP_LIB_FILES="$(KIT_TYP_LIBERTY)" \
+	ECO_PIN_BUFFER=sg13g2_buf_2 ECO_MACRO_HALO="$(call flow_setting,MACRO_PLACE_HALO)"
+
+.PHONY: eco2
+eco2: eco2-synth
+	test -f $(ECO_RESULTS)/5_route.odb || $(MAKE) --no-print-directory eco
+	rm -rf $(ECO2_WORK) $(ECO2_FINAL)
+	mkdir -p $(ECO2_RESULTS) $(ECO2_REPORTS) $(ECO2_FINAL)
+	cp $(ECO_RESULTS)/5_route.odb $(ECO2_RESULTS)/5_2_route.odb
+	cp $(ECO_RESULTS)/5_1_grt.sdc $(ECO2_RESULTS)/5_1_grt.sdc
+	$(ECO2_FLOW_MAKE) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+	cp $(ECO2_RESULTS)/6_final.def $(ECO2_FINAL)/$(TOP).def
+	cp $(ECO2_RESULTS)/6_final.gds $(ECO2_FINAL)/$(TOP).gds
+	cp $(ECO2_RESULTS)/6_final.v $(ECO2_FINAL)/$(TOP).v
+	cp $(ECO_REPORTS)/scan_chains.rpt $(ECO2_REPORTS)/scan_chains.rpt
+	cat $(ECO2_REPORTS)/eco_table_enable.rpt $(ECO2_REPORTS)/5_4_eco.rpt
+	grep -E '^(corner|router check|antenna check)' $(ECO2_REPORTS)/6_final_timing.rpt
+
+# the ECO's level of sign-off: its configuration, layout, netlist, stitch report, parasitics, views and own checks;
+# release 1.1's level is superseded and signs off from its own commit
+ECO2_LEVEL = SIGNOFF_CONFIG=signoff/$(TOP)_eco2.toml SIGNOFF_OUT=build/signoff/$(TOP)-eco2 \
+	SIGNOFF_REPORT=build/signoff/$(TOP)-eco2/report.json FINAL_DIR=$(ECO2_FINAL) FLOW_RESULTS=$(ECO2_RESULTS) \
+	FLOW_REPORTS=$(ECO2_REPORTS) FINAL_NETLIST=$(ECO2_RESULTS:$(CURDIR)/%=%)/6_final.v OWN_DIR=$(ECO2_OWN_DIR) \
+	OWN_PREFIX=$(TOP)-eco2. SIM_BENCH_DIR=$(ECO2_SOURCE)/tb SIM_DIR=build/sim_eco2 VIEW_WORK=build/views_eco2 \
+	CHECK_DIR=build/views_check_eco2 CHECK_VIEWS=$(ECO2_FINAL) HANDOFF_DIR=build/handoff_eco2 \
+	SYNTH_DIR=$(ECO2_SYNTH_DIR) EQUIV_WORK=$(ECO2_DIR)/equiv RTL_FILES="$(eco2_design_files)" \
+	OWN_CHECKS="$(OWN_CHECKS) table-access"
+
+# any target of this Makefile on the ECO's level: make eco2-signoff-level, eco2-crosstalk-report, ...
+eco2-%: eco2-source
+	$(MAKE) --no-print-directory $* $(ECO2_LEVEL)
+
+# setup and hold at the tables' enable pins, from sign-off's endpoint slacks: make eco2-memory-pin-timing
+.PHONY: memory-pin-timing
+memory-pin-timing:
+	python3 scripts/memory_pin_timing.py $(notdir $(SIGNOFF_OUT))=$(SIGNOFF_OUT)
+
+# pictures of the ECO's cells against release 1.1: the die, and the row below the tables' enable pins
+ECO2_KINDS := --kind "eco2_enable_:enable logic:d62728" --kind "eco2_pin_buf:buffers below address pins:8e44ad" \
+	--kind ":buffers from the repair:27ae60"
+.PHONY: eco2-picture
+eco2-picture:
+	$(LAYOUT_PYTHON) scripts/picture_grade_eco.py --lef $(FLOW_LEFS) --def $(ECO2_FINAL)/$(TOP).def \
+		--release-def $(ECO_FINAL)/$(TOP).def $(ECO2_KINDS) --mark 8 \
+		--title "Release 1.5: the tables' enable ECO" --png runs/eco2_die.png
+	$(LAYOUT_PYTHON) scripts/picture_grade_eco.py --lef $(FLOW_LEFS) --def $(ECO2_FINAL)/$(TOP).def \
+		--release-def $(ECO_FINAL)/$(TOP).def $(ECO2_KINDS) --window 580 440 1180 540 --mark 0 \
+		--title "Release 1.5: the ECO's cells below the gamma tables" --png runs/eco2_tables.png
+
 # Release 1.2 is the 160 MHz speed grade of release 1.1: the same patched sources, synthesized and laid out afresh
 # at 6.25 ns in a build of its own, with release 1.1's outline and every pin taken from release 1.1's DEF
 GRADE_DIR ?= build/grade160
@@ -626,7 +712,7 @@ timing-spread:
 
 # power on the workload by unit and kind, and the memories' power from their access counts and the Liberty
 # energies, from the sign-off command's output of all three levels
-POWER_LEVELS := 1.0=build/signoff/$(TOP) 1.1=build/signoff/$(TOP)-eco1 grade=build/signoff/$(TOP)_160-eco1
+POWER_LEVELS := 1.0=build/signoff/$(TOP) 1.5=build/signoff/$(TOP)-eco2 grade=build/signoff/$(TOP)_160-eco1
 .PHONY: power-report
 power-report:
 	mkdir -p build/power_report

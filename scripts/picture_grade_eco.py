@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Picture of the grade's crosstalk ECO: the memories, the release's cells in grey, and what the ECO added or resized.
+"""Picture of an ECO: the memories, the release's cells in grey, and what the ECO added or resized.
 
 A cell is new when the release's DEF lacks its name, and resized when its master differs. New and resized cells are
 drawn at least --mark pixels wide, so that they show at the scale of the window; fill and decap cells are not drawn.
@@ -28,7 +28,17 @@ def main():
     parser.add_argument("--mark", type=int, default=5, help="least size of a new cell in pixels")
     parser.add_argument("--width", type=int, default=1000)
     parser.add_argument("--title", default="")
+    parser.add_argument("--kind", action="append", metavar="PREFIX:TEXT:RRGGBB",
+                        help="a kind of new cell by name prefix, in place of the grade's kinds; the first that matches")
     args = parser.parse_args()
+    new_kinds = NEW_KINDS
+    resized_kind = RESIZED
+    if args.kind:
+        resized_kind = ("resized cells", RESIZED[1])
+        new_kinds = []
+        for entry in args.kind:
+            prefix, text, colour = entry.split(":")
+            new_kinds.append((prefix, text, int(colour, 16)))
 
     macros = layout_picture.read_lef(args.lef)
     release = {component.name: component.master for component in layout_picture.read_def(args.release_def).components}
@@ -50,8 +60,8 @@ def main():
     picture.box(area, *window)
     plain = picture.style(0xe4e4e4)
     memory = picture.style(0xbcd4e6, frame=0x5f6f86)
-    kinds = {text: picture.style(colour, frame=0x000000) for _, text, colour in NEW_KINDS}
-    kinds[RESIZED[0]] = picture.style(RESIZED[1], frame=0x000000)
+    kinds = {text: picture.style(colour, frame=0x000000) for _, text, colour in new_kinds}
+    kinds[resized_kind[0]] = picture.style(resized_kind[1], frame=0x000000)
 
     def inside(box):
         return box[2] > window[0] and box[0] < window[2] and box[3] > window[1] and box[1] < window[3]
@@ -71,9 +81,9 @@ def main():
         if inside(box):
             picture.box(memory if component.master.startswith("RM_") else plain, *clip(box))
     counts = dict.fromkeys(kinds, 0)
-    drawn = [(component, next(text for prefix, text, _ in NEW_KINDS if component.name.startswith(prefix)))
+    drawn = [(component, next(text for prefix, text, _ in new_kinds if component.name.startswith(prefix)))
              for component in new]
-    drawn += [(component, RESIZED[0]) for component in resized]
+    drawn += [(component, resized_kind[0]) for component in resized]
     for component, text in drawn:
         box = layout_picture.placed_box(component, macros[component.master])
         counts[text] += 1
