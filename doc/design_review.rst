@@ -375,3 +375,61 @@ plan was fixed as below.
      - minor
      - ``make signoff SIGNOFF_ARGS=--record`` once from a clean checkout before the release run.
      - the release run's record check
+
+Release 1.5
+-----------
+
+The plan for release 1.5, the power ECO of the gamma tables' idle reads, was reviewed in two independent readings
+against the requirements, the plan, the project's RTL, records, bench and sign-off configurations, the second also
+against the sign-off command's documentation. They worked concrete cases by reading and ran nothing, and showed
+three serious faults and three minor ones. The plan was fixed as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - With the table enabled by ``table_read``, the only read strobe that reached the linearizer, a register read
+       would read the table an edge late, so back-to-back reads of ``TABLE_S[5]`` and ``TABLE_S[6]`` would both
+       return ``TABLE_S[5]``.
+     - serious
+     - The idle enable is the table's select with ``table_write`` or ``table_read_setup``, which the register file
+       brings out to both linearizers.
+     - the bench's back-to-back table reads, and the mutant that takes the strobe from ``table_read``
+       (``make eco2-enable-mutants``)
+   * - P2
+     - The bench sees only the ports, and the command's mutant check sets aside a mutant whose only effect is a
+       memory's pins while idle, so an idle enable stuck at 1 would pass every check of the command.
+     - serious
+     - The access counts are an own check on the workload's activity of the final netlist, with an own simulation
+       that counts accesses at the table macros' pins, and four hand-written mutants run on a copy.
+     - own check ``table-access`` and ``make eco2-enable-mutants``
+   * - P3
+     - The capture gates close with the tables, about 0.2 mW outside the memories, so a target on the total with the
+       memories' estimate would fail a correct ECO.
+     - serious
+     - The target reads the memories' estimate alone, and the rest of the power is compared by unit against
+       predictions made before the run.
+     - the power report of the ECO's layout
+   * - P4
+     - A target of reads equal to samples plus register accesses counts the workload's 256 table writes as reads.
+     - minor
+     - Reads, writes and enabled cycles are counted apart: 5,120 reads and 256 writes a table.
+     - own check ``table-access``
+   * - P5
+     - The area room was given as about 1,200 um2, but utilization counts the macros, which leaves 1,859 um2.
+     - minor
+     - Figure corrected, and the ECO's cells enter the area table.
+     - own check ``utilization``
+   * - P6
+     - The wrapper drives ``A_REN`` from the enable, so an ECO that rewired only ``A_MEN`` would fail equivalence, and
+       ``A_REN`` has the least setup slack of any memory input on record.
+     - minor
+     - The ECO changes and times ``A_MEN`` and ``A_REN`` of both tables, and the six enable pins' setup and hold are
+       recorded.
+     - the command's and the own equivalence proofs, and ``make eco2-memory-pin-timing``

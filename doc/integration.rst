@@ -451,6 +451,27 @@ served release 1.2. The chip reads the new views, netlist, SPEF and GDS in ``bui
 - The router's crosstalk estimate flags no net ahead of a set or reset pin, and no tie cell shares a functional pin.
 
 
+Release 1.5
+-----------
+
+Release 1.5 is release 1.1 with each gamma table enabled only for a pixel sample or a register access of that table,
+written by an ECO on release 1.1's routed database, and it replaces release 1.1 as the 137.5 MHz block. Its function,
+registers, ports, pins, pin order, outline, clock tree, abstract and the places of all of release 1.1's cells are
+unchanged, and a register read of a table word keeps its data, latency and ``apb_pslverr``. The chip reads the new
+views, netlist, SPEF and GDS in ``build/handoff_eco2``. The differences:
+
+- Tables. While the engine idles, a table is read only in the cycle that serves a register read of one of its words
+  and written only for a register write. Release 1.1 read both tables on every idle cycle, 7.15 mW at 137.5 MHz by
+  the memories' estimate, which release 1.5 saves while the clock runs.
+- Power on the workload: 18.52 mW by the sign-off command and 21.12 mW with the memories' estimate, against 23.73 and
+  25.79 mW in release 1.1.
+- Cells. 15 cells in free sites: the enable logic below the tables, two buffers on the register file's strobe and
+  select, and buffers at three address pins of ``u_lin_s.table``, which bring every memory input within the router's
+  slew aim.
+- Timing. Setup, hold and the accumulator loops read as in release 1.1, and the tables' enable pins keep more than
+  1.8 ns of setup.
+
+
 Software
 --------
 

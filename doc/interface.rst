@@ -334,3 +334,8 @@ completed with ``apb_pslverr`` and no effect. From release 1.1 on a read returns
 without an error. The 16 flops of the count lengthen one ``clk`` scan chain from 747 to 763 flops, as the
 specification gives under "Clocks, resets and modes". The ports, their timing and every other register are as in
 release 1.0.
+
+Release 1.5 changes nothing at the ports or in the registers. A table word's register read keeps its data, its
+latency (7 to 8 ``pclk`` edges from the access phase to ``apb_pready`` in the bench, against 6 to 7 for ``CTRL``) and
+its ``apb_pslverr``. Inside, a gamma table is accessed only for a pixel sample or a register access of that table
+(specification, "Release 1.5").

@@ -36,24 +36,36 @@ the ECO's layout in ``build/grade160_eco1/final``, with the command's report and
 with the table, and an own check's pending row under ``depth_engine_160-eco1.``. Release 1.2's level
 (``depth_engine_160``) is no longer signed off by this target; its configuration stays for its own commit.
 
-The target fails when any level fails, when the pin comparison fails, or when the final DEF of release 1.0, 1.1 or
-1.2 differs from its digest (``signoff/release_1_0.sha256``, ``signoff/release_1_1.sha256``,
-``signoff/release_1_2.sha256``). ``make release`` writes
-three hand-off folders (``build/handoff``, ``build/handoff_eco1`` and ``build/handoff_160``, the last from the ECO's
-database) and fails unless the loop check of each level passes outright. For the grade it also checks the abstract
-against release 1.1's (``make lef-compare``). It ends with the router's crosstalk estimate on each level's final
+From release 1.5 on, the second level signed off is the tables' enable ECO (``depth_engine-eco2``,
+``signoff/depth_engine_eco2.toml``), with the same included files as ``depth_engine-eco1`` and a ``[frozen]`` table
+that starts from release 1.1's final DEF and keeps placement, clock tree, ports, pins, pin order and outline. The
+target builds release 1.1's layout with ``make eco``, checks its digest, runs ``make eco2`` and signs off the ECO's
+layout in ``build/eco2/final``, with the command's report and parasitics in ``build/signoff/depth_engine-eco2``, the
+own checks' logs in ``build/own_checks_eco2``, its pins compared with the table, and an own check's pending row under
+``depth_engine-eco2.``. Its own checks add ``table-access``: each table's reads, writes and enabled cycles on the
+workload's activity of the final netlist (``scripts/table_access.py``), and the table access bench on the final
+netlist, which counts accesses at the table macros' pins while idle and in register reads and writes. Release 1.1's
+level (``depth_engine-eco1``) is no longer signed off by this target; ``git checkout 4329625 && make signoff`` signs
+it off from release 1.4's commit.
+
+The target fails when any level fails, when the pin comparison fails, or when a final DEF differs from its digest
+(``signoff/release_1_0.sha256`` to ``signoff/release_1_5.sha256``). ``make release`` writes three hand-off folders
+(``build/handoff``, ``build/handoff_eco2`` from release 1.5's database and ``build/handoff_160`` from release 1.4's)
+and fails unless the loop check of each level passes outright. It writes release 1.1's abstract and checks those of
+release 1.5 and of the grade against it (``make lef-compare``). It ends with the router's crosstalk estimate on each level's final
 layout (``make crosstalk-report``), the coupling reports of release 1.2's layout and of the ECO's (``make
 coupling-report``),
 the grade's flow timing against its sign-off at the worst endpoints (``make grade-timing-spread``) and the power of
 each level by unit and kind with the memories' estimate (``make power-report``). These give figures for the records
 and fail only where an input is missing or cannot be read.
 
-All three levels run the same own checks. The design list of the second level is the patched copy's, and that of
+All three levels run the same own checks, and release 1.5's adds ``table-access``. The design list of the second level is the patched copy's, and that of
 the third is the same list with the 6.25 ns period, the grade's flow settings and its constraints. The command takes
 twelve bench runs at most, so the tests of the invalid-word count do not stand as runs of their own. The patch lets a
 run go on with a second test after the first has ended (``+then=``), and seven of the twelve released runs go on
 with one of the count's tests. The command's bench, gatesim, coverage and mutant checks therefore run the count's
-tests on the second and third levels, at a release too.
+tests on the second and third levels, at a release too. From release 1.5 on the ``alignment`` run goes on with the
+table window's test (``+then=tables``).
 
 .. list-table::
    :header-rows: 1

@@ -977,3 +977,148 @@ addresses. The measured column is run 60, the released ECO.
      - +2,926
      - +1,016
      - +988
+
+Release 1.5
+-----------
+
+Release 1.5 lowers the power of the 137.5 MHz block by an ECO on release 1.1's routed database and replaces release
+1.1. The released sources and release 1.1's patch stay as they are, so ``make eco`` still rebuilds release 1.1's DEF.
+The change is the patch ``eco/table_enable.patch``, which applies after the invalid-word count's, and the script
+``eco/table_enable.tcl`` writes it into a copy of release 1.1's routed database in ``build/eco2`` on the kit's cell
+Liberty (revision 0.1.4). Its level is ``depth_engine-eco2``. Release 1.1's level is superseded and signs off from
+its own commit. Interface, registers and every output stay bit for bit as in release 1.1.
+
+Table access
+~~~~~~~~~~~~
+
+Release 1.1 enables each gamma table on every cycle in which the engine is not busy, so each table is read 17,486
+times in the workload's 20,358 cycles, of which 5,120 reads serve pixel samples. From release 1.5 on, a table is
+accessed only as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Accesses of one table
+   * - a pixel
+     - 16 reads, one for each sample of the table's exposure
+   * - register write of a word of the table
+     - one write, in the cycle after the register file accepts it (``table_write``)
+   * - register read of a word of the table
+     - one read, in the cycle after ``table_addr`` loads (``table_read_setup``)
+   * - idle, with no table access in flight
+     - none
+
+A register read is answered as in release 1.1. The table is read at the edge that ends the ``table_read_setup``
+cycle, the linearizer captures the word at the next edge, and the register file's reply register takes it at the edge
+after, so data, latency and ``apb_pslverr`` are unchanged. The idle enable of each table is its select with
+``table_write`` or ``table_read_setup``, which the register file brings out to both linearizers. Table accesses from
+the register window are refused while the engine is busy, and the engine cannot become busy while a table access is
+in flight, because the register file takes no other access until the reply, so pixel reads and register accesses
+never meet. Each linearizer's capture gate follows the table's read enable, so its 36 capture registers take a clock
+only in a cycle after a read.
+
+Cells of the ECO
+~~~~~~~~~~~~~~~~
+
+The wrapper drives ``A_REN`` and ``A_WEN`` from the enable and the write flag, so the change reaches ``A_MEN`` and
+``A_REN`` of both tables. ``A_WEN`` keeps its function. The script keeps release 1.1's gates and adds ten:
+
+- ``A_MEN`` becomes the AND of release 1.1's enable and the table's idle enable or ``busy`` (an ``sg13g2_and2_1`` at
+  each table's pin, fed by an ``sg13g2_o21ai_1`` for the short table and an ``sg13g2_or2_1`` for the long one);
+- ``A_REN``'s NOR gate takes the negated idle read of the table (an ``sg13g2_a21oi_1`` of ``table_read_setup``, the
+  select, ``table_write`` and ``busy``) in place of the idle write;
+- three shared gates form the select terms and the NOR of both strobes.
+
+``table_read_setup`` runs from the register file in the south to the table row, about 600 um, and gets the buffers
+that the repair of the new and changed nets adds. The three addresses of ``u_lin_s.table`` that the router's estimate
+puts over its slew aim in release 1.1 (``A_ADDR[1]``, ``[3]`` and ``[5]``, 0.368 to 0.380 ns against 0.357 ns) get an
+``sg13g2_buf_2`` below the pin, as in release 1.4. New cells take sites of fill and decap cells outside the macro
+halos, no cell of release 1.1 moves or goes, and every net whose wires change is counted and covered by the
+fast-corner hold repair of the flow's ECO stage. The configuration keeps placement, clock tree, ports, pins, pin order
+and outline of release 1.1's final DEF.
+
+Area in release 1.5
+~~~~~~~~~~~~~~~~~~~
+
+Standard cells may take 656,520 um2 (54.00%), so release 1.1's 654,661 um2 leave 1,859 um2. The estimate counts the
+ten gates of the list above, a ``sg13g2_buf_1`` on each of the strobe's and the select's long nets, the three address
+buffers, and no hold cell, because the new paths end at memory inputs whose fast hold is above 0.4 ns in release 1.1.
+The measured column is run 69, the ECO's sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Standard cells (um2)
+     - Release 1.1
+     - Release 1.5, estimate
+     - Run 69 (release 1.5)
+   * - release 1.1's cells
+     - 654,661
+     - 654,661
+     - 654,661
+   * - enable logic (10 gates)
+     - none
+     - 87.1
+     - 87.1
+   * - strobe buffers
+     - none
+     - 14.5 (2)
+     - 14.5 (2, on the strobe and the select)
+   * - address buffers
+     - none
+     - 27.2 (3)
+     - 27.2 (3)
+   * - hold cells
+     - none
+     - none
+     - none (the ECO stage found nothing to repair)
+   * - total (utilization)
+     - 654,661 (53.90%)
+     - 654,790 (53.91%)
+     - 654,790 (53.91%)
+   * - margin to 656,520
+     - +1,859
+     - +1,730
+     - +1,730
+
+Power in release 1.5
+~~~~~~~~~~~~~~~~~~~~
+
+Each table is read 12,366 times fewer on the workload. At the kit's 26.006 pJ a read over the workload's 148.0 us,
+that is 2.173 mW a table and 4.346 mW for both by the memories' estimate from access counts (3.130 mW to 0.958 mW a
+table). The sign-off command weights the tables' clock pin energy by the probabilities of ``A_MEN``, ``A_WEN`` and
+``A_REN`` as if they were independent, so its figure falls by a different amount. The predictions against release
+1.1 (run 65) by unit are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit or kind
+     - Release 1.1 (mW)
+     - Predicted change (mW)
+     - Reason
+   * - memories, the memories' estimate
+     - 7.753
+     - -4.346
+     - 12,366 fewer reads a table
+   * - memories, the command's figure
+     - 5.697 (2.711 a table)
+     - -4.90
+     - the clock pin model at ``A_MEN`` high 26.4% of the time (0.259 mW a table)
+   * - ``u_lin_s`` and ``u_lin_l`` flip-flops and their gated clock
+     - 0.422 and 0.436
+     - about -0.1 a lane
+     - 36 capture registers clocked 5,120 times in place of 17,486
+   * - the ECO's 15 cells
+     - none
+     - +0.01 or less
+     - enables that switch at the pixel rate
+   * - every other unit
+     - 
+     - 0
+     - no change of function or activity
+
+While the engine idles with its clock running, release 1.1's two tables draw 2 x 26.006 pJ a cycle, 7.15 mW at
+137.5 MHz by the estimate, and release 1.5's draw only their disabled-clock energy, which the kit's Liberty gives as
+zero. The measured power by unit stands against these predictions in the record of the ECO (run 69).

@@ -14,7 +14,8 @@ figures (setup at the slow corner, hold at the fast corner), overflow counts the
 at the flow's global route, and from run 25 on the figures are those of sign-off with the kit's cell Liberty. Runs 40
 to 51 belong to release 1.3 (``runs/kit_liberty.rst``, ``runs/grade160_kit.rst``): figures marked (flow) are the
 flow's own, at its ECO stage or on its global routes. Runs 55 to 65 belong to release 1.4, the grade's crosstalk ECO
-(``runs/grade160_eco1.rst``); area there is that of the standard cells alone.
+(``runs/grade160_eco1.rst``); area there is that of the standard cells alone. Runs 66 to 73 belong to release 1.5,
+the tables' enable ECO on release 1.1's layout (``runs/eco2_table_enable.rst``), with the standard cells' area.
 
 .. list-table::
    :header-rows: 1
@@ -704,3 +705,53 @@ flow's own, at its ECO stage or on its global routes. Runs 55 to 65 belong to re
      - 0
      - 655,532
      - Release 1.4
+   * - 66
+     - release 1.1 (run 65's output)
+     - diagnosis: power by unit, every clock gate's duty against its registers' changes (``make clock-gate-activity``), the table access check failing on 17,486 reads a table
+     - +0.579
+     - 0
+     - +0.028
+     - none
+     - 0
+     - 654,661
+     - same
+   * - 67
+     - the ECO, first call
+     - stopped in the script: the flow passes no macro halo to its fill cell step
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - same
+   * - 68
+     - the ECO as released (``make eco2``)
+     - complete: 15 cells added (128.8 um2), none moved, resized or removed, 38 nets with changed wires; the ECO stage found nothing to repair; DEF 2376b28b..., equal in a second call
+     - +0.536 (flow)
+     - 0
+     - +0.040 (flow)
+     - incremental
+     - 0
+     - 654,790
+     - same
+   * - 69
+     - the ECO's layout, working tree
+     - ``make eco2-signoff-level``: 30 checks passed, the record check failed for the missing row; own checks PASS; table access check PASS (5,120 reads, 256 writes a table); crosstalk: 0 reset nets over, 0 shared ties with a functional pin, 0 memory inputs over the slew aim (worst 0.353 ns)
+     - +0.579
+     - 0
+     - +0.031
+     - incremental
+     - 0
+     - 654,790
+     - same
+   * - 70
+     - the ECO's netlist
+     - equivalence with the patched RTL (``make eco2-equiv``): EQUIVALENT; enable mutants (``make eco2-enable-mutants``): 4 of 4 killed
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - same
