@@ -755,3 +755,23 @@ the tables' enable ECO on release 1.1's layout (``runs/eco2_table_enable.rst``),
      - not run
      - not run
      - same
+   * - 71
+     - e545e80, clean checkout
+     - .ci/run with an empty home folder beside run 72: pass in 709 s; the command's bench, coverage and mutant checks on releases 1.0 and 1.5 (bench 55 s under load)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - same
+   * - 72
+     - e545e80, clean checkout
+     - ``make signoff SIGNOFF_ARGS=--record``: SIGNOFF PASS on releases 1.0, 1.5 and the grade's ECO (28, 29, 29, the record check writing), own checks PASS (release 1.5's table-access among them), the DEF digests of releases 1.0, 1.1, 1.2, 1.4 and 1.5 (2376b28b..., equal to run 68's); ``runs/signoff.csv`` gains release 1.5's rows (130 min)
+     - +0.671, +0.579, +0.150
+     - 0
+     - +0.027, +0.031, +0.028
+     - incremental
+     - 0
+     - 654,790
+     - same

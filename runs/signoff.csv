@@ -27,6 +27,20 @@ depth_engine-eco1,setup_slack_ns,0.578783
 depth_engine-eco1,synth_cells,33147
 depth_engine-eco1,timed_endpoints,25577
 depth_engine-eco1,wire_length_um,2.30338e+06
+depth_engine-eco2,bench_cycles_per_pixel,16
+depth_engine-eco2,cell_area_um2,654790
+depth_engine-eco2,core_area_um2,1.92388e+06
+depth_engine-eco2,die_area_um2,1.98631e+06
+depth_engine-eco2,excepted_endpoints,3080
+depth_engine-eco2,exceptions,18
+depth_engine-eco2,hold_slack_ns,0.030521
+depth_engine-eco2,max_delays_ns,7.27
+depth_engine-eco2,period_ns,7.27
+depth_engine-eco2,power_mw,18.5192
+depth_engine-eco2,setup_slack_ns,0.578779
+depth_engine-eco2,synth_cells,33160
+depth_engine-eco2,timed_endpoints,25577
+depth_engine-eco2,wire_length_um,2.30564e+06
 depth_engine_160,bench_cycles_per_pixel,16
 depth_engine_160,cell_area_um2,653594
 depth_engine_160,core_area_um2,1.92388e+06
