@@ -775,3 +775,13 @@ the tables' enable ECO on release 1.1's layout (``runs/eco2_table_enable.rst``),
      - 0
      - 654,790
      - same
+   * - 73
+     - db21655, clean checkout
+     - ``make release SIGNOFF_ARGS=--release``, left unfinished by the end of the working session: before it, SIGNOFF PASS with the release bars on release 1.0 (29 checks) and release 1.5 (30 checks), own checks PASS on both (table-access among them), pins PASS, the DEF digests of releases 1.0 to 1.5 and of the grade's ECO OK; the grade's sign-off, the views of releases 1.5 and 1.4, the hand-off folders and the reports not reached. The release run is to be repeated.
+     - +0.671, +0.579
+     - 0
+     - +0.027, +0.031
+     - incremental
+     - 0
+     - 654,790
+     - same
