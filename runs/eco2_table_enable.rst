@@ -10,8 +10,9 @@ release 1.1's routed database in the flow's fill cell step of ``build/eco2`` (``
 Liberty (revision 0.1.4). Release 1.1's patch, ECO script, constraints and flow are unchanged, so ``make eco`` still
 gives release 1.1's DEF. The level is ``depth_engine-eco2`` (``signoff/depth_engine_eco2.toml``).
 
-Every figure below names its run (``runs/runs.rst``, runs 66 to 73). Run 71 is CI on a clean checkout, run 72 the
-record run and run 73 the first release run, which did not reach its end. Release 1.1's figures are those of release
+Every figure below names its run (``runs/runs.rst``, runs 66 to 74). Run 71 is CI on a clean checkout, run 72 the
+record run, run 73 the first release run, which did not reach its end, and run 74 the release run, whose figures
+equal run 69's (``runs/release_1_5.rst``). Release 1.1's figures are those of release
 1.4's run 65, which signed off release 1.1's layout on the kit's Liberty.
 
 Run 66: diagnosis on release 1.1

@@ -777,7 +777,7 @@ the tables' enable ECO on release 1.1's layout (``runs/eco2_table_enable.rst``),
      - same
    * - 73
      - db21655, clean checkout
-     - ``make release SIGNOFF_ARGS=--release``, left unfinished by the end of the working session: before it, SIGNOFF PASS with the release bars on release 1.0 (29 checks) and release 1.5 (30 checks), own checks PASS on both (table-access among them), pins PASS, the DEF digests of releases 1.0 to 1.5 and of the grade's ECO OK; the grade's sign-off, the views of releases 1.5 and 1.4, the hand-off folders and the reports not reached. The release run is to be repeated.
+     - ``make release SIGNOFF_ARGS=--release``, left unfinished by the end of the working session: before it, SIGNOFF PASS with the release bars on release 1.0 (29 checks) and release 1.5 (30 checks), own checks PASS on both (table-access among them), pins PASS, the DEF digests of releases 1.0 to 1.5 and of the grade's ECO OK; the grade's sign-off, the views of releases 1.5 and 1.4, the hand-off folders and the reports not reached. The release run was repeated whole as run 74.
      - +0.671, +0.579
      - 0
      - +0.027, +0.031
@@ -785,3 +785,13 @@ the tables' enable ECO on release 1.1's layout (``runs/eco2_table_enable.rst``),
      - 0
      - 654,790
      - same
+   * - 74
+     - c79a1e9, clean checkout
+     - ``make release SIGNOFF_ARGS=--release`` with an empty home folder, 128 min, exit status 0: SIGNOFF PASS with the release bars on release 1.0 (29 checks), release 1.5 (30) and the grade's ECO (30), own checks PASS on all three (table-access on release 1.5: 5,120 reads and 256 writes a table, none idle), pins PASS, the DEF digests of releases 1.0 to 1.5 OK, views, abstracts and hand-off folders PASS, abstracts of releases 1.5 and 1.4 equal to release 1.1's, power 18.519 mW on release 1.5 (21.121 mW with the memories' estimate); the release run of release 1.5 (``runs/release_1_5.rst``)
+     - +0.671, +0.579, +0.150
+     - 0
+     - +0.027, +0.031, +0.028
+     - incremental
+     - 0
+     - 654,790
+     - ``runs/release_1_5.rst``
