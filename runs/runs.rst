@@ -795,3 +795,13 @@ the tables' enable ECO on release 1.1's layout (``runs/eco2_table_enable.rst``),
      - 0
      - 654,790
      - ``runs/release_1_5.rst``
+   * - 75
+     - ad3e7b8, clean checkout
+     - .ci/run with an empty home folder after the release record: pass in 686 s
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - same
