@@ -27,8 +27,10 @@ specification, and the last column names the bench run (``+test=...``) or flow r
        access to address 0.
      - high
      - Either reset clears the handshake on both sides through a synchronized clear. ``apb_pready`` stays low while
-       either side is in reset, an access in flight at a core reset ends with ``apb_pslverr``, and each reset lasts
-       at least 80 ns.
+       either side is in reset, an access in flight at a core reset ends with ``apb_pslverr`` unless it completes by
+       the third ``pclk`` edge after the fall (for a core reset that falls at least 100 ns after the last release of
+       either reset; after a shorter interval it may wait and be served after the reset), each reset lasts at least
+       80 ns, and both clocks run while either reset is asserted.
      - ``apb_reset`` and ``core_reset``: each reset alone, its start swept in 3.6 ns steps over a whole transfer so
        that it falls in each of the four handshake phases, then an access
    * - R3
@@ -63,7 +65,7 @@ specification, and the last column names the bench run (``+test=...``) or flow r
      - An SRAM data input needs about 1.1 ns of hold at the slow corner and 0.4 ns at the fast corner. A register at
        the pins misses by about 0.8 ns at slow, and a repair sized at the fast corner still misses at slow.
      - medium
-     - The SRAM clock pins are tapped nearer the root of the tree, about 0.8 ns ahead at the slow corner, and delay
+     - The SRAM clock pins are tapped nearer the root of the tree, 1.0 ns ahead at the slow corner, and delay
        cells repair the rest at both corners.
      - hold at both corners on the SRAM input pins after the clock tree (first full layout pass)
    * - R8

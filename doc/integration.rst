@@ -139,7 +139,9 @@ Clocks
 ------
 
 ``clk`` (137.5 MHz) and ``pclk`` (50 MHz) are asynchronous to each other. In shift mode both run at up to 25 MHz,
-again asynchronously.
+again asynchronously. ``pclk`` may stop between APB accesses. Both clocks must run while either reset is asserted: the
+APB side clears its request only on ``pclk`` edges, so with ``pclk`` stopped through a core reset the core performs
+the last access again after the reset.
 
 The Liberty views give each clock pin's insertion delay as a clock tree path, from the earliest sink (minimum) to
 the latest register (maximum), without derates. The port budgets of the SDC count from the mean arrival of each
@@ -191,12 +193,14 @@ Resets
 ------
 
 ``rst_n`` (``clk``) and ``presetn`` (``pclk``) are active low. Assertion is asynchronous, and release passes a
-two-stage synchronizer in its own clock. Each reset must be held for at least 80 ns, alone or together. During a
-core reset ``s_axis_tready`` and ``m_axis_tvalid`` are low. ``apb_pready`` is low while ``presetn`` is asserted
-and from the third ``pclk`` edge after ``rst_n`` falls until the core has left reset, and an APB access in flight
-at a core reset completes with ``apb_pslverr``. Every ``rst_n`` assertion leaves both gamma tables undefined, so
-software must load them again before it sets the run bit. ``presetn`` alone leaves the tables and the core
-registers as they are.
+two-stage synchronizer in its own clock. Each reset must be held for at least 80 ns, alone or together. During a core
+reset ``s_axis_tready`` and ``m_axis_tvalid`` are low. ``apb_pready`` is low while ``presetn`` is asserted and from
+the third ``pclk`` edge after ``rst_n`` falls until the core has left reset, and an APB access in flight at a core
+reset completes with ``apb_pslverr``, unless it completes by the third ``pclk`` edge after the fall. This holds when
+``rst_n`` falls at least 100 ns after the last release of ``rst_n`` and of ``presetn``. After a shorter interval such
+an access may instead wait and be served after the reset. Every ``rst_n`` assertion leaves both gamma tables
+undefined, so software must load them again before it sets the run bit. ``presetn`` alone leaves the tables and the
+core registers as they are.
 
 The block's SDC bounds each reset's assertion to 7.27 ns from its pin, with clock latency ignored. Inside the
 block ``rst_n`` took 0.583 ns (slow) and 0.223 ns (fast), and ``presetn`` 0.435 and 0.168 ns, on the layout of
@@ -245,12 +249,13 @@ Every flip-flop (5,319) is a scan flip-flop. The chains are balanced by length w
      - ``pclk``
      - 89
 
-A full load of the longest chain takes 748 shift cycles, 29.9 us at 25 MHz. In shift mode the SDC gives each scan
-port 10 ns in and out (a quarter of the shift period), and the shift-mode Liberty views carry the scan outputs'
-clock-to-output delays. ``scan_en`` also opens every clock gate. ``test_mode`` bypasses both reset synchronizers,
-so the tester drives the resets directly and holds them still while the clocks run. Each ``scan_out`` leaves
-through an AND with ``scan_en``, so it is low whenever ``scan_en`` is low, and the functional views give it no arc.
-Capture (``scan_en`` low, ``test_mode`` high) is not a constrained mode of the block, and no view covers it.
+A full load of the longest chain takes 748 shift cycles, 29.9 us at 25 MHz. In shift mode the SDC gives each scan port
+10 ns in and out (a quarter of the shift period), and the shift-mode Liberty views carry the scan outputs'
+clock-to-output delays. ``scan_en`` also opens every clock gate. ``test_mode`` bypasses both reset synchronizers, so
+the tester drives the resets directly and holds them still while the clocks run. After shift mode, both resets are
+asserted for their minimum length before functional operation. Each ``scan_out`` leaves through an AND with
+``scan_en``, so it is low whenever ``scan_en`` is low, and the functional views give it no arc. Capture (``scan_en``
+low, ``test_mode`` high) is not a constrained mode of the block, and no view covers it.
 
 Memories
 --------

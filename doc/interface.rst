@@ -171,7 +171,13 @@ more, because it is acknowledged only once its derived terms are stored.
 * a write to a configuration register while the engine is busy,
 * a read or write of a table word while the engine is busy,
 * an address that no register decodes, and
-* an access that was in flight when ``rst_n`` was asserted (it completes once the core is out of reset).
+* an access that was in flight when ``rst_n`` was asserted (it completes once the core is out of reset), unless it
+  completes by the third ``pclk`` edge after ``rst_n`` falls.
+
+This holds when ``rst_n`` falls at least 100 ns after the last release of ``rst_n`` and of ``presetn``. After a
+shorter interval such an access may instead wait and be served after the reset. An access that completes by the third
+``pclk`` edge after the fall has its normal reply, since the core had answered it before the reset, and a write
+completed so is then cleared by the reset.
 
 A write to a read-only register is ignored without an error. ``apb_pready`` is low while ``presetn`` is asserted and
 from the third ``pclk`` edge after ``rst_n`` falls until the core has left reset, so an access that starts then waits.
@@ -246,17 +252,17 @@ All registers are 32 bits wide. Unused bits read as zero and are ignored on writ
      - [15:0] sine of step k, Q1.13, written as a signed 16-bit value and clamped; reads return it sign-extended
    * - 0x080 + 16k
      - ``STEP_CC[k]``
-     - RO
+     - RO, always
      - derived
      - [31:0] ``cc`` of step k, sign-extended
    * - 0x084 + 16k
      - ``STEP_CS[k]``
-     - RO
+     - RO, always
      - derived
      - [31:0] ``cs`` of step k, sign-extended
    * - 0x088 + 16k
      - ``STEP_SS[k]``
-     - RO
+     - RO, always
      - derived
      - [31:0] ``ss`` of step k, sign-extended
    * - 0x800 + 4i
@@ -275,8 +281,8 @@ are not decoded. The step constants reset to eight steps of 45 degrees: cosines 
 0, 5793 and sines 0, 5793, 8192, 5793, 0, -5793, -8192, -5793, with their derived terms.
 
 A step-constant write stores the clamped value at once and starts its two derived terms. The access is acknowledged
-when both are stored, so back-to-back writes never overrun them. ``BUSY`` is set from the write until the terms are
-stored.
+when both are stored, so back-to-back writes never overrun them. Until then each of the two terms reads as its old or
+its new value. ``BUSY`` is set from the write until the terms are stored.
 
 Invalid-word count
 ~~~~~~~~~~~~~~~~~~
@@ -306,13 +312,16 @@ Where requests meet
      - refused with ``apb_pslverr``, since ``BUSY`` is set
    * - A table access while the linearizer reads the tables
      - cannot happen: table accesses are refused while busy, and the linearizer reads only while busy
-   * - A ``CTRL`` write that clears ``RUN`` in the cycle a pixel would start
-     - the pixel does not start
+   * - A ``CTRL`` write that clears ``RUN``
+     - no pixel starts after the ``clk`` edge at which ``RUN`` clears; a pixel whose start falls at that edge, decided
+       on the run bit before it, starts and completes
    * - A ``CTRL`` write that sets ``RUN`` while a derived term is pending
      - accepted; the next pixel waits until the terms are stored
    * - ``rst_n`` asserted during an APB access, or an access that starts within two ``pclk`` cycles after ``rst_n``
        falls
-     - the access completes with ``apb_pslverr`` after the core reset ends
+     - the access completes with ``apb_pslverr`` after the core reset ends, unless it completes by the third ``pclk``
+       edge after the fall. This holds when ``rst_n`` falls at least 100 ns after the last release of ``rst_n`` and
+       of ``presetn``. After a shorter interval such an access may instead wait and be served after the reset.
    * - ``presetn`` asserted while the core performs an access
      - the core finishes the access; its acknowledge is dropped
    * - A read of ``INVALID_COUNT`` at the ``clk`` edge at which a counted word is taken
@@ -321,8 +330,7 @@ Where requests meet
      - the core finishes the read and restarts the count, but its acknowledge is dropped, so the value is lost to
        software
    * - ``rst_n`` asserted during a read of ``INVALID_COUNT``
-     - the read completes with ``apb_pslverr`` after the core reset ends, as any access does, and the count is zero
-       after the reset
+     - the read completes as any access at a core reset does (above), and the count is zero after the reset
    * - Input side completes a tile while the read side frees the other
      - both take effect; the order of tiles is the order of completion
 

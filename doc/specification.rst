@@ -279,14 +279,18 @@ beat against the expected exposure and position:
 is a mismatch. A mismatch sets the sticky input error bit, discards the whole tile being written (the buffer is
 written again from its short block), and drops beats until a beat with ``tuser`` low follows directly on a beat with
 ``tlast``. That beat becomes beat 0 of a short block. The mismatching beat is dropped too, and if it carries ``tlast``
-the next beat may already start the block.
+the next beat may already start the block. A mismatch sets ``INPUT_ERROR`` one ``clk`` cycle after its beat is taken,
+or once a tile buffer frees for a beat that waited in the input register.
 
 After a core reset the first accepted beat is taken as beat 0 of a short block if its ``tuser`` is 0. If its ``tuser``
 is 1 it is a mismatch. So a DMA that starts cleanly after reset loses nothing, and a reset that fell inside a block
 is found at the first ``tlast`` that arrives before beat 255.
 
-Dropped beats are accepted on the port (``s_axis_tready`` high) and have no other effect. ``s_axis_tready`` is low
-while the run bit is clear, during a core reset, and while the sample input owns no free tile buffer.
+Dropped beats are accepted on the port (``s_axis_tready`` high) and have no other effect. ``s_axis_tready`` is
+registered and follows the run bit one ``clk`` cycle late. It is low while the run bit is clear, during a core reset
+and while the sample input owns no free tile buffer, and high otherwise. It is still high in the cycle in which a
+tile's last beat is written, and a beat taken then waits in the input register until a tile buffer frees; it is
+written and checked then.
 
 Tile ownership
 ~~~~~~~~~~~~~~
@@ -322,9 +326,9 @@ Output
 ~~~~~~
 
 The output FIFO holds 8 words. Every pixel that has been read from the stack buffer owns a slot, so the pipeline never
-stalls. Words leave in pixel order on ``m_axis``, and ``m_axis_tvalid`` stays high until ``m_axis_tready`` takes
-the word. With the output always ready and input always valid, one word leaves every 16 cycles (24 with two
-multipliers).
+stalls. Words leave in pixel order on ``m_axis``, and ``m_axis_tvalid`` stays high until ``m_axis_tready`` takes the
+word. With ``m_axis_tready`` high, the FIFO sends one word a cycle. With the output always ready and input always
+valid, one word leaves every 16 cycles (24 with two multipliers).
 
 For the invalid-word count, ``phase_output`` raises ``invalid_taken`` for one cycle when a word with ``invalid`` set is
 taken. It is formed from bit 30 of the port register and the handshake (``m_axis_tvalid`` and ``m_axis_tready``).
@@ -342,9 +346,14 @@ Busy and configuration
 The engine is busy while the run bit is set, while any pixel is between the stack read and the output FIFO, and while
 a derived-term computation is pending. While it is busy, a write to a configuration register and any table access
 (read or write) complete with ``apb_pslverr`` and no effect. Control, status and count accesses, and reads of
-configuration registers, are always served. Clearing the run bit stops the sample input at once and the read side at
-the next pixel boundary. Pixels already read complete, and the stored tiles are kept, so setting the run bit again
-resumes the stream where it stopped.
+configuration registers, are always served. Clearing the run bit stops the sample input from the next ``clk`` cycle
+and the read side at the next pixel boundary. Pixels already read complete, and the stored tiles are kept, so setting
+the run bit again resumes the stream where it stopped. A pixel start is decided on the run bit before the ``clk`` edge
+at which it starts, so a pixel can still start at the edge that clears the run bit. ``BUSY`` falls at most 85 ``clk``
+cycles after the run bit clears (90 with two multipliers), once the last pixel started has reached the output FIFO.
+With no pixel after it, a pixel's word reaches the FIFO 79 cycles after the pixel starts (86 with two multipliers), or
+up to 6 cycles later (4) when its first set waits for the solver to finish a window that the solver runs for the set
+before alone.
 
 The gamma tables are single-port macros that the linearizer reads on every pixel cycle, so they are written and read
 through the APB window only while the engine is idle.
@@ -394,7 +403,10 @@ have no reset.
      - Clears the datapath, the stack buffer's ownership, the output FIFO (``m_axis_tvalid`` low, no partial word), the
        pass-through and every register to its reset value. The sample input restarts with the rule above. Both gamma
        tables become undefined and must be loaded again before the run bit is set. An APB access in flight completes
-       with ``apb_pslverr`` once the core is out of reset, and a new access waits with ``apb_pready`` low.
+       with ``apb_pslverr`` once the core is out of reset, unless it completes by the third ``pclk`` edge after
+       ``rst_n`` falls, and a new access waits with ``apb_pready`` low. This holds when ``rst_n`` falls at least
+       100 ns after the last release of ``rst_n`` and of ``presetn``. After a shorter interval such an access may
+       instead wait and be served after the reset.
    * - ``presetn`` alone
      - Clears the APB side of the bridge. The core side clears its handshake state. A register write that the core has
        already taken stands, and a derived-term computation that it started completes. A read of ``INVALID_COUNT``
@@ -403,10 +415,11 @@ have no reset.
      - Both of the above.
 
 Each reset must be held for at least 80 ns (four ``pclk`` periods), which is long enough for both sides' clears to
-pass their synchronizers. No port accepts a transfer while the logic behind it is in reset: ``s_axis_tready`` and
-``m_axis_tvalid`` are low during a core reset, and ``apb_pready`` is low while ``presetn`` is asserted and from the
-third ``pclk`` edge after ``rst_n`` falls until the core has left reset. A core reset reaches ``apb_pready`` only
-through its synchronizer, so that it never changes the output inside the master's setup window.
+pass their synchronizers. ``pclk`` may stop between APB accesses. Both clocks must run while either reset is asserted.
+No port accepts a transfer while the logic behind it is in reset: ``s_axis_tready`` and ``m_axis_tvalid`` are low
+during a core reset, and ``apb_pready`` is low while ``presetn`` is asserted and from the third ``pclk`` edge after
+``rst_n`` falls until the core has left reset. A core reset reaches ``apb_pready`` only through its synchronizer, so
+that it never changes the output inside the master's setup window.
 
 .. list-table:: Modes
    :header-rows: 1
@@ -428,7 +441,8 @@ Every register group with a load enable is clocked through the ``clock_gate`` wr
 its test enable on ``scan_en``. Only the pass-through and the free-running control registers run on the ungated clock.
 Every flip-flop is a scan flip-flop, in eight chains: seven hold the ``clk`` flops, balanced within 10%, and one holds
 the ``pclk`` flops. Each ``scan_out`` leaves through an AND with ``scan_en`` (``scan_out_gate``), so it is low in
-functional mode, as in the RTL. No chain ends on a synchronizer's first stage.
+functional mode, as in the RTL. No chain ends on a synchronizer's first stage. After shift mode, both resets are
+asserted for their minimum length before functional operation.
 
 Release 1.0 has six ``clk`` chains of 747 flops (chains 0 to 5) and one of 748. In release 1.1 the 16 flops of the
 invalid-word count join the end of one of the 747-flop chains, ahead of its ``scan_out`` gate, which makes that chain

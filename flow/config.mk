@@ -55,7 +55,7 @@ export SCAN_CHAINS_PCLK = 1
 
 # clock tree
 # Liberty limits every net to a fanout of 8, clock nets too. The memories' clock pins are tapped after the
-# tree, about 0.8 ns ahead of the registers at the slow corner, and the port budgets are read again from the
+# tree, 1.0 ns ahead of the registers at the slow corner, and the port budgets are read again from the
 # built tree before timing repair, so the flow's own repair after the tree is skipped.
 # Leaves aim at a slew of 0.18 ns at the slow corner (about 0.13 ns at the typical one, against sign-off's
 # 0.15 ns), which lets a small cell drive a full cluster of 8. The skew bound leaves the own check (0.22 ns)
