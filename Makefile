@@ -126,18 +126,22 @@ picture: place
 	test -s build/layout.png
 
 # detailed placement takes seconds more, and gives the checks below a legal placement. The command's checks of the
-# RTL and bench of releases 1.0 and 1.5 run beside the layout checks, each in a folder of its own.
-.PHONY: ci ci-rtl ci-eco2-rtl ci-layout
+# RTL and bench of releases 1.0 and 1.5, and the early run of release 1.5's level on its synthesized netlist, run
+# beside the layout checks, each in a folder of its own. Every level that ships has an early run: release 1.0's and
+# the grade's (releases 1.2 and 1.4) on their placed DEFs in ci-layout, release 1.5's in ci-eco2-early.
+.PHONY: ci ci-rtl ci-eco2-rtl ci-eco2-early ci-layout
 ci:
 	$(MAKE) --no-print-directory eco-source eco2-source
 	mkdir -p build/ci
 	@status=0; \
 	$(MAKE) --no-print-directory ci-rtl > build/ci/rtl.log 2>&1 & rtl=$$!; \
 	$(MAKE) --no-print-directory ci-eco2-rtl > build/ci/eco2_rtl.log 2>&1 & eco=$$!; \
+	$(MAKE) --no-print-directory ci-eco2-early > build/ci/eco2_early.log 2>&1 & early=$$!; \
 	$(MAKE) --no-print-directory ci-layout || { echo "ci: the layout checks failed"; status=1; }; \
 	wait $$rtl || { echo "ci: the checks of release 1.0's RTL and bench failed"; status=1; }; \
 	wait $$eco || { echo "ci: the checks of release 1.5's RTL and bench failed"; status=1; }; \
-	cat build/ci/rtl.log build/ci/eco2_rtl.log; \
+	wait $$early || { echo "ci: the early sign-off run of release 1.5's level failed"; status=1; }; \
+	cat build/ci/rtl.log build/ci/eco2_rtl.log build/ci/eco2_early.log; \
 	exit $$status
 
 ci-rtl:
@@ -145,6 +149,11 @@ ci-rtl:
 
 ci-eco2-rtl:
 	signoff run signoff/$(TOP)_eco2.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_eco2
+
+# release 1.5's layout is an ECO on release 1.1's routed database, which CI does not build, so its level's early run
+# reads the level's synthesized netlist: no taps are judged there, and the scan chains are not yet stitched
+ci-eco2-early: eco2-synth
+	signoff run signoff/$(TOP)_eco2.toml --early $(ECO2_SYNTH_DIR)/$(TOP).v
 
 ci-layout:
 	$(MAKE) --no-print-directory xcheck
@@ -157,6 +166,7 @@ ci-layout:
 	$(MAKE) --no-print-directory grade-pins-check
 	$(MAKE) --no-print-directory grade-equiv EQUIV_NETLIST=$(GRADE_DIR)/place/$(TOP).global.v
 	signoff run signoff/$(TOP)_160.toml --early $(GRADE_DIR)/place/$(TOP).global.def
+	signoff run signoff/$(TOP)_160_eco1.toml --early $(GRADE_DIR)/place/$(TOP).global.def
 
 .PHONY: clean-flow
 clean-flow:
