@@ -805,3 +805,13 @@ the tables' enable ECO on release 1.1's layout (``runs/eco2_table_enable.rst``),
      - not run
      - not run
      - same
+   * - 76
+     - 0ddece6, clean checkout
+     - .ci/run with an empty home folder, with an early sign-off run of every shipping level: pass in 931 s; SIGNOFF PARTIAL with constrained, exceptions and sdc passing on releases 1.0, 1.2 and 1.4 (placed DEFs) and 1.5 (synthesized netlist) (``runs/ci_early.rst``)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - ``runs/ci_early.rst``
