@@ -484,6 +484,6 @@ After reset, software loads both gamma tables (512 words), sets the exposure rat
 frequency ratio, thresholds and, if needed, the step constants, and then sets the run bit. From release 1.1 on,
 software can read ``INVALID_COUNT`` at any time. Each read returns the invalid words taken since the previous read,
 so the sum of all reads is the number of invalid words delivered, as long as fewer than 65,535 arrive between two
-reads. Configuration and table
-accesses while the engine is busy are refused with ``apb_pslverr``, so software clears the run bit and waits for
-``BUSY`` to fall before changing any of them.
+reads. Configuration and table accesses while the engine is busy are refused with ``apb_pslverr``, so software
+clears the run bit and waits for ``BUSY`` to fall before changing any of them. ``BUSY`` falls at most 85 ``clk``
+cycles after the run bit clears (specification, "Busy and configuration").

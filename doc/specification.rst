@@ -346,7 +346,7 @@ Busy and configuration
 The engine is busy while the run bit is set, while any pixel is between the stack read and the output FIFO, and while
 a derived-term computation is pending. While it is busy, a write to a configuration register and any table access
 (read or write) complete with ``apb_pslverr`` and no effect. Control, status and count accesses, and reads of
-configuration registers, are always served. Clearing the run bit stops the sample input from the next ``clk`` cycle
+configuration registers and of the derived terms, are always served. Clearing the run bit stops the sample input from the next ``clk`` cycle
 and the read side at the next pixel boundary. Pixels already read complete, and the stored tiles are kept, so setting
 the run bit again resumes the stream where it stopped. A pixel start is decided on the run bit before the ``clk`` edge
 at which it starts, so a pixel can still start at the edge that clears the run bit. ``BUSY`` falls at most 85 ``clk``
