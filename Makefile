@@ -128,7 +128,8 @@ picture: place
 # detailed placement takes seconds more, and gives the checks below a legal placement. The command's checks of the
 # RTL and bench of releases 1.0 and 1.5, and the early run of release 1.5's level on its synthesized netlist, run
 # beside the layout checks, each in a folder of its own. Every level that ships has an early run: release 1.0's and
-# the grade's (releases 1.2 and 1.4) on their placed DEFs in ci-layout, release 1.5's in ci-eco2-early.
+# the grade's (releases 1.2 and 1.4) on their placed DEFs in ci-layout, release 1.5's in ci-eco2-early, and every
+# failure fails CI.
 .PHONY: ci ci-rtl ci-eco2-rtl ci-eco2-early ci-layout
 ci:
 	$(MAKE) --no-print-directory eco-source eco2-source
@@ -155,18 +156,32 @@ ci-eco2-rtl:
 ci-eco2-early: eco2-synth
 	signoff run signoff/$(TOP)_eco2.toml --early $(ECO2_SYNTH_DIR)/$(TOP).v
 
+# Each early run goes beside the next steps: release 1.0's beside the checks and the grade's flow, the grade's two
+# levels beside each other. Their logs follow the layout checks' output.
 ci-layout:
 	$(MAKE) --no-print-directory xcheck
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory equiv
-	signoff run signoff/$(TOP).toml --early $(PLACE_DIR)/$(TOP).def
-	$(MAKE) --no-print-directory check-floorplan check-flow loop-slack
-	$(MAKE) --no-print-directory grade-ci-flow
-	$(MAKE) --no-print-directory grade-pins-check
-	$(MAKE) --no-print-directory grade-equiv EQUIV_NETLIST=$(GRADE_DIR)/place/$(TOP).global.v
-	signoff run signoff/$(TOP)_160.toml --early $(GRADE_DIR)/place/$(TOP).global.def
-	signoff run signoff/$(TOP)_160_eco1.toml --early $(GRADE_DIR)/place/$(TOP).global.def
+	@mkdir -p build/ci; rm -f build/ci/early*.log; status=0; \
+	signoff run signoff/$(TOP).toml --early $(PLACE_DIR)/$(TOP).def > build/ci/early.log 2>&1 & early=$$!; \
+	{ $(MAKE) --no-print-directory check-floorplan check-flow loop-slack && \
+	  $(MAKE) --no-print-directory grade-ci-flow && \
+	  $(MAKE) --no-print-directory grade-pins-check && \
+	  $(MAKE) --no-print-directory grade-equiv EQUIV_NETLIST=$(GRADE_DIR)/place/$(TOP).global.v; } || status=1; \
+	if [ $$status = 0 ]; then \
+	  signoff run signoff/$(TOP)_160.toml --early $(GRADE_DIR)/place/$(TOP).global.def \
+	    > build/ci/early_160.log 2>&1 & grade=$$!; \
+	  signoff run signoff/$(TOP)_160_eco1.toml --early $(GRADE_DIR)/place/$(TOP).global.def \
+	    > build/ci/early_160_eco1.log 2>&1 & grade_eco=$$!; \
+	  wait $$grade || { echo "ci: the early sign-off run of release 1.2's level failed"; status=1; }; \
+	  wait $$grade_eco || { echo "ci: the early sign-off run of release 1.4's level failed"; status=1; }; \
+	fi; \
+	wait $$early || { echo "ci: the early sign-off run of release 1.0's level failed"; status=1; }; \
+	for log in build/ci/early.log build/ci/early_160.log build/ci/early_160_eco1.log; do \
+	  if [ -f $$log ]; then cat $$log; fi; \
+	done; \
+	exit $$status
 
 .PHONY: clean-flow
 clean-flow:
