@@ -815,3 +815,23 @@ the tables' enable ECO on release 1.1's layout (``runs/eco2_table_enable.rst``),
      - not run
      - not run
      - ``runs/ci_early.rst``
+   * - 77
+     - 4154db6, clean checkout
+     - .ci/run with an empty home folder after the record of run 76: pass in 1,043 s, the layout checks the longest job (17.4 min) with the three early runs of ``ci-layout`` one after another (``runs/ci_early.rst``)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - ``runs/ci_early.rst``
+   * - 78
+     - 04449ca, clean checkout
+     - .ci/run with an empty home folder, each early run beside the steps that follow it: pass in 682 s, the four early runs SIGNOFF PARTIAL with constrained, exceptions and sdc passing (``runs/ci_early.rst``)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - ``runs/ci_early.rst``
